@@ -1,0 +1,136 @@
+Polyphase filter bank (pfb)
+===========================
+
+The filter bank turns the 6.4 MS/s complex stream from the second halfband into 256 branch
+outputs every 128 new samples, which the FFT (``fft256``) turns into 256 channels of 25 kHz. It
+holds a 4,096-sample history in eight macros (``u_hist0`` to ``u_hist7``) and the 4,096-tap
+prototype in four macros (``u_coef0`` to ``u_coef3``). The bank is 2x oversampled: a frame is
+128 samples (2,048 cycles at the full rate), and each frame boundary starts 1,024 busy cycles in
+which the 256 branches are computed with four complex-by-real products per cycle.
+
+Interface
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Meaning
+   * - ``enable``
+     - 1
+     - PFB_EN. While low the bank is idle, its queue and counters are clear, and coefficients may be accessed.
+   * - ``in_valid``, ``in_i``, ``in_q``
+     - 1, 16, 16
+     - Input sample, at most one per cycle, 6.4 MS/s on average.
+   * - ``coef_we``, ``coef_re``, ``coef_addr``, ``coef_wdata``
+     - 1, 1, 12, 16
+     - Coefficient write or read of prototype index ``coef_addr`` (one-cycle strobes).
+   * - ``coef_rdata``, ``coef_rvalid``
+     - 16, 1
+     - Read answer, four cycles after ``coef_re``.
+   * - ``out_valid``, ``out_addr``, ``out_i``, ``out_q``
+     - 1, 8, 16, 16
+     - Branch output and its FFT buffer address, one every 4 cycles while busy.
+   * - ``frame_start``
+     - 1
+     - Marks the first output of a frame (branch 255).
+
+Function
+--------
+
+Samples are numbered from 0 at the rising edge of ``enable``, and frame *f* ends with sample
+128(*f* + 1) - 1. At that boundary, with *N* = 128(*f* + 1), branch *k* (0 to 255) is
+
+.. math::
+
+   y_k = \mathrm{sat_{16}}\Big(\big(\textstyle\sum_{t=0}^{15} h[k + 256t]\, x[N-1-k-256t] + 2^{14}\big) \gg 15\Big)
+
+for I and Q alike, where *h* is the prototype (signed 16 bits) and a sample with a negative
+index (never written since ``enable`` rose) reads as zero. Branches are numbered from the newest
+sample, so branch 0 takes the newest sample times ``h[0]``. The sum is exact (36 bits), the shift
+is arithmetic and rounds half up, and the result saturates to 16 bits.
+
+Branches leave in the order 255 down to 0. Branch *k* of an even frame carries ``out_addr`` = *k*,
+and of an odd frame (*k* + 128) mod 256. Because the reference sample moves by 128 each frame,
+a tone at the centre of an odd channel would otherwise change sign from frame to frame after the
+FFT. With the rotation a bin-centre tone gives the same channel value in every frame.
+
+A prototype scaled so that each branch's 16 taps sum to about 1.0 (a windowed sinc one channel
+wide with its peak near 0x7FFF) gives branch outputs at the input level. The FFT then adds the
+gain of 256 that its reset shift removes again.
+
+Memories
+--------
+
+History sample *j* (counted from enable) goes to slot *s* = *j* mod 4,096, which is word
+{*s*\ [11], *s*\ [7:0]} of macro *s*\ [10:8]. The eight taps of a branch that are 256 samples
+apart therefore sit in eight different macros. In cycle *c* (0 to 3) of a branch, taps 4\ *c* to
+4\ *c* + 3 are read from four macros, and the other four macros are free. A new sample is written
+in the first cycle its macro is free, at most two cycles after it arrives. It waits in a
+two-entry queue until then.
+
+Coefficient *n* = *k* + 256\ *t* is stored in macro *p* mod 4, word {*p*\ [2], *k*}, with *p* =
+*t* / 2; an even tap sits in bits [15:0] and an odd tap in [31:16]. Each cycle reads one word from
+two macros (macros 0 and 1 in cycles 0 and 2, macros 2 and 3 in cycles 1 and 3), which gives the
+four coefficients of that cycle. An APB write uses the byte mask of its half, so no read is
+needed.
+
+The history holds exactly 4,096 samples, so each new sample overwrites one that a branch of the
+frame still needs: sample *i* of the next frame (*i* = 1 to 128) replaces tap 15 of branch
+256 - *i*. That branch is the (*i*)-th one computed and its tap 15 is read in cycle 4\ *i* - 1 after
+the boundary, while the sample arrives near cycle 16\ *i* at the full rate. The margin is
+12\ *i* cycles. The RTL asserts the order on every write (``history_order``), and the model test
+checks the slot arithmetic.
+
+Coefficient access
+------------------
+
+Coefficients are written and read while ``enable`` is 0, and the register block answers an
+access with PSLVERR while PFB_EN is 1. The unit itself ignores a write while enabled and
+answers a read with ``coef_rvalid`` and zero data, so neither can disturb the branch reads or
+stall the register interface. The read pipeline is request register, macro, macro output register,
+half select, so ``coef_rvalid`` comes exactly 4 cycles after ``coef_re``.
+
+Timing
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycle
+   * - Boundary sample written to the history
+     - 0
+   * - First branch read (branch 255, taps 0 to 3)
+     - 1
+   * - First output (``frame_start``)
+     - 12
+   * - Last output (branch 0)
+     - 1,032
+   * - Next boundary at 6.4 MS/s
+     - 2,048
+
+Each branch read passes through the macro (2 cycles), the tap select, two multiplier stages (each
+16 x 16 product is formed from two 16 x 8 partial products), the lane sum, the accumulator and the
+round-and-saturate register. Read data goes straight from each macro into its wrapper register,
+and all selection happens after that register.
+
+Checks
+------
+
+The RTL carries three assertions: ``history_order`` (a new sample never lands before its slot
+was read), ``queue_room`` (the input queue never overflows) and ``frame_spacing`` (a boundary
+never arrives while branches are still being computed). Each of them fails when samples arrive
+every cycle.
+
+Verification
+------------
+
+The model is ``model/aisrx/pfb.py``. Its own tests compare it with a direct convolution, check
+the masked start, the output order, both memory layouts and the overwrite order. The unit
+testbench (``make -C tests/unit/pfb``) loads 4,096 random coefficients over the coefficient port
+and checks 70 read-backs and one read while enabled, which must answer zero. It then runs 40 frames of random input, 8 of them at exactly 16 cycles
+per sample and the rest at 12 to 20, disables the bank, rewrites 64 coefficients and runs 6 more
+frames from a masked history. All 11,776 outputs are compared bit for bit with the model, and the
+frame interval is checked to be 2,048 cycles at the full rate.
