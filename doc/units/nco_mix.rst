@@ -22,7 +22,7 @@ has phase n FCW mod 2^32, and the band centred at FCW x 409.6 MHz / 2^32 lands a
 applies from the first vector accepted after it appears on ``fcw``, to that vector's own element
 offsets as well as to its step. The phase is never reset by an FCW change, so the NCO output stays
 continuous in phase. The value on ``fcw`` in cycles without ``in_valid`` is ignored. The reset
-value of the NCO_FCW register, 0x635C28F6, gives 159.0 MHz.
+value of the NCO_FCW register, 0x63600000, gives 159.0 MHz.
 
 Table
 -----

@@ -23,7 +23,7 @@ def test_table():
 
 def test_phase_of_every_sample():
     rng = random.Random(3)
-    for fcw in (0x635C28F6, 0, 1 << 31, 0xFFFFFFFF, rng.getrandbits(32)):
+    for fcw in (0x63600000, 0, 1 << 31, 0xFFFFFFFF, rng.getrandbits(32)):
         vectors = [[rng.randint(-32768, 32767) for _ in range(4)] for _ in range(50)]
         result = nco_mix(vectors, [fcw] * len(vectors))
         for vector, (samples, outputs) in enumerate(zip(vectors, result)):

@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from aisrx.nco_mix import NcoMix  # noqa: E402
 
-RESET_FCW = 0x635C28F6
+RESET_FCW = 0x63600000
 
 
 def pack(values):
