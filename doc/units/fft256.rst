@@ -103,8 +103,16 @@ The kernel is four radix-2 delay-feedback stages (delay lines of 8, 4, 2 and 1),
 16-point twiddle between the second and third. A read sample is a token. Each stage advances only
 on a token, and every token leaves the kernel exactly 10 cycles after it enters, carrying the
 result 15 tokens older. A pass therefore feeds 256 read tokens and then 16 flush tokens without a
-read. The first 15 results of a pass and the last one are stale and are not written. Multipliers
-use two stages (partial products on the twiddle bytes, then the sum with rounding).
+read. The first 15 results of a pass and the last one are stale and are not written.
+
+The 256-point twiddle multiplier uses two stages (partial products on the twiddle bytes, then the
+sum with rounding). The 16-point twiddle needs no general multiplier. W\ :sup:`16 e` is split
+into j\ :sup:`e/4` (for *e* = 4, 6 and 9), an exact swap and negation, and the table entry at 0,
+22.5, 45 or 67.5 degrees. The first stage turns the operands and forms the sum and difference that
+the 45-degree case needs, and the second multiplies by the fixed values 15137, 11585 and 6270 and
+rounds. Because the table is built from a quarter wave, the result is bit for bit that of a full
+complex multiply by the table entry. For example, *e* = 9 multiplies -b by the 22.5-degree entry
+(15137, 6270).
 
 Port schedule
 -------------
@@ -173,9 +181,9 @@ Verification
 ------------
 
 The model is ``model/aisrx/fft256.py``. Its tests compare the kernel and the whole transform with
-numpy's inverse DFT, check the twiddle table, the generated ROM, the readout and a bin-centre
-tone that must hold its value from frame to frame. ``make -C tests/unit/fft256`` runs three
-benches.
+numpy's inverse DFT, check the twiddle table, the generated ROM, the split of the 16-point
+twiddles into quarter turns, the readout and a bin-centre tone that must hold its value from frame
+to frame. ``make -C tests/unit/fft256`` runs three benches.
 
 .. list-table::
    :header-rows: 1

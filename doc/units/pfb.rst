@@ -105,16 +105,18 @@ Timing
    * - First branch read (branch 255, taps 0 to 3)
      - 1
    * - First output (``frame_start``)
-     - 12
+     - 11
    * - Last output (branch 0)
-     - 1,032
+     - 1,031
    * - Next boundary at 6.4 MS/s
      - 2,048
 
-Each branch read passes through the macro (2 cycles), the tap select, two multiplier stages (each
-16 x 16 product is formed from two 16 x 8 partial products), the lane sum, the accumulator and the
-round-and-saturate register. Read data goes straight from each macro into its wrapper register,
-and all selection happens after that register.
+Each branch read passes through the macro (2 cycles), the tap select, the partial products (each
+16 x 16 product as two 16 x 8 products), the lane sum, the accumulator and the round-and-saturate
+register. The lane sum is also the second multiplier stage. It adds the low-byte products of the
+four lanes and the high-byte products apart, and the accumulator adds the high sum, shifted left by
+8 bits, to the low sum and the running total. Read data goes straight from each macro into its
+wrapper register, and all selection happens after that register.
 
 Checks
 ------

@@ -51,6 +51,18 @@ def test_twiddle_table():
     assert twiddle(0) == (16384, 0)
 
 
+def test_inner_twiddles_split_into_quarter_turns():
+    # The kernel multiplies by j^(e/4) and then by one of these four entries, in place of W16^e
+    first_quadrant = [(16384, 0), (15137, 6270), (11585, 11585), (6270, 15137)]
+    for step in range(4):
+        assert twiddle(16 * step) == first_quadrant[step]
+    for step in range(16):
+        value = twiddle(16 * (step & 3))
+        for _ in range(step >> 2):
+            value = (-value[1], value[0])
+        assert twiddle(16 * step) == value
+
+
 def test_generated_rom_is_current():
     script = os.path.join(HERE, "..", "..", "scripts", "gen_twiddle_table.py")
     assert subprocess.run([sys.executable, script, "--check"]).returncode == 0
