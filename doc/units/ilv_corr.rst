@@ -56,8 +56,21 @@ The slope over two samples is twice the derivative and D is in 1/32768 sample, s
 divided by 2^16 is D times the derivative. Lane 0 takes its earlier neighbour from lane 3 of the
 previous vector and lane 3 its later neighbour from lane 0 of the next vector. A vector therefore
 leaves only when the next one has arrived, and the last vector of a burst waits. After reset the
-earlier neighbour of the first vector reads as zero. The multiplications are split into two 8-bit
-halves of G and D, each a register stage, and the halves are summed in the next stage.
+earlier neighbour of the first vector reads as zero.
+
+Each multiplication is split into two 8-bit halves of G or D. The half products are registered
+and summed in the next stage. Only bits 14 and up of the gain product are used, so the low
+8 bits of the lower half are never formed. The skew stage folds the sample into its upper half,
+which saves the sample's own delay registers:
+
+    upper = 2^8 level - slope D[15:8]                    (25 bits, D[15:8] signed)
+
+    lower = slope D[7:0]                                 (25 bits, D[7:0] unsigned)
+
+    y = sat16(floor((2^8 upper - lower + 2^15 - 1) / 2^16))
+
+The sum fits 17 bits for every input, and y equals the formula above because
+level - floor((p + 2^15) / 2^16) = floor((2^16 level - p + 2^15 - 1) / 2^16) for any integer p.
 
 As an example, x = 100 with O = 32, G = 0x4400 (1.0625) gives centred 1568 and level
 floor((1568 x 17408 + 8192) / 16384) = 1666. With level[n-1] = 1500, level[n+1] = 1800 and
@@ -78,9 +91,9 @@ Edge          Stage (edge 1 takes the vector)
 2             gain half-products
 3             level rounded and saturated
 4             level held, slopes of the previous vector formed
-5             skew half-products
-6             correction rounded
-7             output subtracted and saturated, ``out_valid``
+5             skew half-products, sample in the upper half
+6             halves summed and rounded
+7             output saturated, ``out_valid``
 ============= ========================================================================
 
 ``out_valid`` for vector v is set by the sixth edge after the edge that takes vector v + 1, so
@@ -108,6 +121,12 @@ estimator from ``est_step``:
   the difference of the two mean absolute gaps drives its estimate up. The errors sum to zero, so
   a common delay of all four lanes is not estimated.
 
+The offset update is built as acc = acc - floor((acc - x 2^20) / 2^s), with one shifter instead of
+two. It equals the form above because x 2^20 is a multiple of 2^s. The gain and skew errors
+(4 m_k - M and gap_k - gap_(k+1 mod 4)) are registered unscaled, together with their step shift
+from ``est_step``, and are scaled after the register. This gives the same result in every cycle as
+scaling before the register.
+
 The loops are closed: the gain error is taken after the gain and the skew error after the skew
 correction, and both converge where the corrected lanes agree. For a tone of angular frequency w
 per sample the skew estimate settles at the skew times w / sin(w), because the two-sample slope
@@ -125,8 +144,9 @@ Verification
 
 The model (``model/aisrx/ilv_corr.py``) has the formulas as functions and a register-level class
 stepped once per clock edge, because the estimator feedback depends on the pipeline delays. Its
-own tests check the formulas against the class, rounding and saturation, estimates held without
-``est_enable`` and convergence of a short run. The unit testbench (``tests/unit/ilv_corr``) runs
+own tests check the formulas against the class, the rearranged forms that the RTL builds,
+rounding and saturation, estimates held without ``est_enable`` and convergence of a short run.
+The unit testbench (``tests/unit/ilv_corr``) runs
 63,000 cycles with 3% random gaps in ``in_valid``: 60,000 cycles of estimation, 600 with
 estimation off, 600 with the manual values and 1,800 with estimation again. Every output vector
 and the estimates at every 256th cycle are compared bit for bit with the model, and the model

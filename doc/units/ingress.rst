@@ -19,6 +19,7 @@ Port                    Dir    Bits  Use
 ``core_rst_n``          in     1     core reset, synchronized to ``core_clk``
 ``lane_clk``            in     4     lane clocks
 ``lane_rst_n``          in     4     lane resets, each synchronized to its lane clock
+``scan_en``             in     1     scan shift enable, opens every word clock gate
 ``lane_data``           in     48    lane k sample in bits [12k+11:12k], lane clock k
 ``lane_flag``           in     4     lane k flag, set on every 256th word
 ``cycle_count``         in     32    free-running core cycle count (CYCLE)
@@ -44,6 +45,11 @@ search free of stale words: a search that popped unflagged words one per cycle c
 up with a backlog left by phase drift, and the backlog would add to the latency of the next
 alignment. The write pointer advances in binary and is registered in Gray code at the same edge
 as the word, so only one pointer bit changes per lane cycle.
+
+Every word register has its own clock gate (``clk_gate``), enabled in the lane cycle that writes
+that word, so a word register is clocked only when it is written and needs no enable
+multiplexer. The gate's test enable is ``scan_en``, which holds every gate open while the scan
+chains shift.
 
 The core keeps the oldest word in a head register. It is loaded from ``mem[rd]`` when the
 synchronized write pointer differs from the Gray read pointer, which is the only path by which
@@ -174,9 +180,26 @@ Timing
 
 The path from the FIFO registers through the 32-to-1 read multiplexer into the head register
 crosses from the lane clock to the core clock. It is qualified by the synchronized write pointer
-and falls under the crossing bound of 5.0 ns, which must cover the multiplexer. The write side
-decodes the address from a register, so ``lane_flag`` and ``lane_data`` reach the FIFO registers
-and the write pointer through about four levels of logic. There is no stage in the crossing.
+and falls under the crossing bound of 5.0 ns, which must cover the multiplexer. The Gray
+pointer registers drive their synchronizer first stages with no logic between, and the same
+bound applies to each bit. The write side decodes the address from a register, so ``lane_flag``
+reaches the word clock gates through about four levels of logic, and
+``lane_data`` goes straight to the word registers. There is no stage in the crossing.
+
+The unit was synthesized alone at the slow corner (ss, 1.60 V, 100 C) and timed without
+parasitics, with 0.3 ns setup uncertainty, 5% derating and lane inputs valid 4.0 ns after their
+clock:
+
+=============================================== ==================================
+Path                                            Result
+=============================================== ==================================
+FIFO word to head register, 5.0 ns bound        2.57 ns at most, slack 2.15 ns
+Gray pointer bit to first stage, 5.0 ns bound   0.80 ns at most, spread 0.03 ns
+``lane_flag`` to word clock gate                slack 2.93 ns
+core clock                                      slack 2.76 ns
+=============================================== ==================================
+
+These figures leave out wires and the clock trees, so the layout must be timed again.
 
 Verification
 ------------

@@ -81,6 +81,26 @@ def test_offset_and_gain_converge():
     assert max(products) / min(products) < 1.003
 
 
+def test_hardware_forms():
+    # The RTL shifts acc - x * 2^20 once, and folds the sample into the upper skew half product
+    rng = random.Random(5)
+    for _ in range(20000):
+        acc = rng.randrange(-(1 << 31), 1 << 31)
+        sample = rng.randrange(-2048, 2048)
+        shift = rng.randrange(16)
+        assert acc + ((sample << 20) >> shift) - (acc >> shift) == acc - ((acc - (sample << 20)) >> shift)
+    edges = [(0, 2, 16384), (-32768, -65536, -32768), (32767, 65535, -32768), (-32768, 65535, 32767), (32767, -65536, 32767)]
+    draws = [(rng.randrange(-32768, 32768), rng.randrange(-65536, 65536), rng.randrange(-32768, 32768))
+             for _ in range(20000)]
+    for value, slope, skew in edges + draws:
+        upper = (value << 8) - slope * (skew >> 8)
+        lower = slope * (skew & 0xFF)
+        assert -(1 << 24) <= upper < (1 << 24) and -(1 << 24) <= lower < (1 << 24)
+        difference = ((upper << 8) - lower + (1 << 15) - 1) >> 16
+        assert -(1 << 16) <= difference < (1 << 16)
+        assert ilv_corr.saturate(difference, 16) == ilv_corr.deskew_sample(value, slope, skew)
+
+
 if __name__ == "__main__":
     for name, function in sorted(globals().items()):
         if name.startswith("test_") and callable(function):

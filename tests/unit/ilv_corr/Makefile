@@ -19,7 +19,7 @@ $(BUILD)/obj/Vilv_corr_tb: $(RTL) ilv_corr_tb.sv
 	  --top-module ilv_corr_tb --Mdir $(BUILD)/obj $(RTL) ilv_corr_tb.sv
 
 lint:
-	verilator --lint-only -Wall --top-module ilv_corr $(RTL)
+	verilator --lint-only -Wall lint.vlt --top-module ilv_corr $(RTL)
 
 clean:
 	rm -rf $(BUILD)

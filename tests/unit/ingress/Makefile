@@ -4,6 +4,7 @@ BUILD := $(ROOT)/build/unit/ingress
 SEED  ?= 1
 
 RTL := $(ROOT)/rtl/aisrx_pkg.sv $(ROOT)/rtl/sync_2ff.sv $(ROOT)/rtl/rst_sync.sv \
+       $(ROOT)/rtl/clk_gate.sv $(ROOT)/tb/models/sky130_fd_sc_hd__sdlclkp_1.v \
        $(ROOT)/rtl/lane_fifo.sv $(ROOT)/rtl/deskew.sv $(ROOT)/rtl/ingress.sv
 
 .PHONY: run lint clean
@@ -19,7 +20,7 @@ $(BUILD)/obj/Vingress_tb: $(RTL) ingress_tb.sv
 	  --top-module ingress_tb --Mdir $(BUILD)/obj $(RTL) ingress_tb.sv
 
 lint:
-	verilator --lint-only -Wall --top-module ingress $(RTL)
+	verilator --lint-only -Wall lint.vlt --top-module ingress $(RTL)
 
 clean:
 	rm -rf $(BUILD)

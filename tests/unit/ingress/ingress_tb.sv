@@ -124,6 +124,7 @@ module ingress_tb;
     .core_rst_n        (core_rst_n),
     .lane_clk          (lane_clk),
     .lane_rst_n        (lane_rst_n),
+    .scan_en           (1'b0),
     .lane_data         ({pin_data[3], pin_data[2], pin_data[1], pin_data[0]}),
     .lane_flag         (pin_flag),
     .cycle_count       (cycle_count),
