@@ -55,12 +55,23 @@ header of a new message is presented six cycles after its done_valid.
 Capture
 -------
 
-cap_start is taken only when cap_ready holds: rx_enable 0, no capture active, every slot free
-and the stream idle (reader, in-flight words, queue, output register, pending capture and slot
-queue all empty). cap_active then rises, the next 512 cap_valid words are written to addresses 0
+cap_start is taken only when the capture conditions hold in its own cycle: rx_enable 0, no
+capture active, every slot free and the stream idle (reader, in-flight words, queue, output
+register, pending capture and slot queue all empty). cap_active then rises, the next 512 cap_valid words are written to addresses 0
 to 511, the capture packet is sent, and cap_active falls when its last word is transferred.
 While cap_active is 1 the store ignores assembly writes and done_valid, so a capture never
 overwrites a message and message traffic cannot touch a stalled capture packet.
+
+The register file sits across the die, so cap_ready (the capture conditions) and stream_idle
+(the idle part of them) are registered and show the conditions of the cycle before. The store
+still decides on the conditions of the cap_start cycle, so a done_valid in the cycle before
+cap_start blocks the capture even though cap_ready reads 1 during cap_start. The register file
+checks a CAPTURE_START write in its ACCESS cycle against cap_ready, which then shows the
+conditions two cycles before cap_start. The conditions cannot fall in those two cycles. The
+receiver raises done_valid only in the cycle after one with rx_enable at 1, rx_enable only
+changes at the end of the ACCESS cycle of a CTRL write, and two ACCESS cycles are always many
+core cycles apart. A CAPTURE_START that
+the register file accepts is therefore always taken.
 
 Counters
 --------
@@ -83,5 +94,6 @@ Verification
 The hdlc_rx unit test covers messages, errors, drops, the slot 100 and 105 case above, random
 tready and the gap check with tready high. ``make -C tests/unit/cap_tap`` covers captures at
 every tap, a message stalled after word 5 (cap_ready stays 0 and a cap_start pulse is ignored),
-and message writes and a done_valid pushed while a capture packet is stalled (the packet and
-msg_count are unchanged). Counter saturation is not simulated.
+message writes and a done_valid pushed while a capture packet is stalled (the packet and
+msg_count are unchanged), and a done_valid in the cycle before cap_start (the capture is
+refused and the message is sent). Counter saturation is not simulated.

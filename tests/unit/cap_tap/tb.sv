@@ -403,6 +403,36 @@ module tb;
       errors++;
     end
 
+    // A slot that turns busy in the cycle before cap_start blocks the capture, although the
+    // registered cap_ready still reads 1 in the cap_start cycle
+    for (int w = 0; w < 6; w++) begin
+      write_word(3, w, (w == 5) ? 32'h00000015 : {8'(4 * w + 4), 8'(4 * w + 3), 8'(4 * w + 2),
+                                                  8'(4 * w + 1)});
+    end
+    while (!cap_ready) begin
+      @(negedge clk);
+    end
+    $fwrite(packets_file, "M 8\n");
+    done_valid = 1'b1;
+    done_ctx = 4'd3;
+    done_length = 8'd21;
+    done_slot = 12'd100;
+    done_phase = 22'd5000;
+    @(negedge clk);
+    done_valid = 1'b0;
+    cap_start = 1'b1;
+    if (!cap_ready) begin
+      $display("FAIL cap_ready fell in the cycle after done_valid");
+      errors++;
+    end
+    @(negedge clk);
+    cap_start = 1'b0;
+    if (cap_active) begin
+      $display("FAIL capture started over a slot that had just turned busy");
+      errors++;
+    end
+    wait_idle();
+
     $fclose(packets_file);
     $display("cap_tap/msg_buf: testbench checks %0d errors", errors);
     if (errors == 0) begin
