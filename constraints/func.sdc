@@ -1,0 +1,3 @@
+# Functional mode
+set sdc_mode func
+source [file join [file dirname [info script]] aisrx.sdc]

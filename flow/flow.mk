@@ -1,0 +1,116 @@
+# Synthesis, floorplan, placement and the placed picture.
+# A stage runs again only when the content of its inputs changed: each stage has a key file
+# (hash of its inputs), rewritten only when the hash changes, and a done file that holds the
+# hash of its result, which is an input of the next stage.
+
+SHELL := /bin/bash
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+
+SYNTH_DIR ?= $(abspath build/synth)
+FLOW_WORK ?= $(abspath build/flow)
+KIT_DIR := $(FLOW_WORK)/kit
+STAMPS := $(FLOW_WORK)/stamps
+RESULTS := $(FLOW_WORK)/results/sky130hd/aisrx/base
+REPORTS := $(FLOW_WORK)/reports/sky130hd/aisrx/base
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+
+SYNTH_RTL ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+PLACED_DEF := $(RESULTS)/3_place.def
+FLOORPLAN_CHECK = DEF=$(PLACED_DEF) KIT_DIR=$(KIT_DIR) openroad -exit -no_init scripts/check_floorplan.tcl
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
+    SYNTH_DIR=$(SYNTH_DIR) KIT_DIR=$(KIT_DIR) OPENROAD_EXE=$(LAYOUT_EXE)
+
+# Writes $(1) with the hash of the files $(2) and the text $(3), only when that hash changed
+define content_key
+	@mkdir -p $(dir $(1))
+	@{ for file in $(2); do echo "$$file"; cat "$$file"; done; echo '$(3)'; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)): inputs changed"; fi
+endef
+
+.PHONY: synth floorplan place picture
+.PHONY: FORCE
+FORCE:
+
+# Run-time SRAM views: the Liberty without the 0.04 ns pin slew limit, the LEF with gate areas
+# on its inputs
+$(KIT_DIR)/$(SRAM).lib: $(SRAM_VIEWS)/lib/$(SRAM)_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
+
+$(KIT_DIR)/$(SRAM).lef: $(SRAM_VIEWS)/lef/$(SRAM).lef
+	@mkdir -p $(@D)
+	awk '/DIRECTION INPUT/ { print; print "      ANTENNAGATEAREA 0.06 ;"; next } { print }' $< > $@
+
+KIT_VIEWS := $(KIT_DIR)/$(SRAM).lib $(KIT_DIR)/$(SRAM).lef
+
+# Synthesis
+SYNTH_INPUTS = $(SYNTH_RTL) tools/synth.tcl tools/tools.mk $(wildcard constraints/*.sdc) $(KIT_VIEWS)
+
+$(SYNTH_DIR)/key: FORCE $(KIT_VIEWS)
+	$(call content_key,$@,$(SYNTH_INPUTS),$(SYNTH_RTL))
+
+$(SYNTH_DIR)/done: $(SYNTH_DIR)/key
+	@mkdir -p $(@D)
+	@echo "synthesis: $(words $(SYNTH_RTL)) source files"
+	@start=$$(date +%s); $(call synthesize,$(SYNTH_DIR),$(KIT_DIR)/$(SRAM).lib,$(SYNTH_RTL)) \
+	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }; \
+	    echo "synthesis: $$(( $$(date +%s) - start )) s" | tee $(SYNTH_DIR)/runtime.txt
+	sha256sum $(SYNTH_DIR)/aisrx.v > $@
+
+synth: $(SYNTH_DIR)/done
+
+# Floorplan: netlist into the database, outline, keep-out, scan swap, fence, macros, taps, grid
+FLOORPLAN_INPUTS = $(SYNTH_DIR)/done flow/config.mk flow/outline.tcl flow/pins.tcl \
+    flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl \
+    flow/layers.tcl $(wildcard constraints/*.sdc) tools/tools.mk $(KIT_VIEWS)
+
+$(STAMPS)/floorplan.key: FORCE $(SYNTH_DIR)/done
+	$(call content_key,$@,$(FLOORPLAN_INPUTS),)
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.key
+	@start=$$(date +%s); \
+	    $(ORFS) do-yosys-canonicalize do-yosys do-1_synth do-floorplan > $(FLOW_WORK)/floorplan.log 2>&1 \
+	    || { grep -E "ERROR|Error" $(FLOW_WORK)/floorplan.log | tail -20; exit 1; }; \
+	    echo "floorplan: $$(( $$(date +%s) - start )) s" | tee $(FLOW_WORK)/floorplan.runtime
+	sha256sum $(RESULTS)/2_floorplan.odb > $@
+
+floorplan: $(STAMPS)/floorplan.done
+
+# Placement: global and detailed placement, repair, then a DEF for the open tools and sign-off
+PLACE_INPUTS = $(STAMPS)/floorplan.done flow/config.mk flow/layers.tcl flow/write_def.tcl \
+    flow/fence_join.tcl flow/place_repair.tcl \
+    flow/report_place.tcl tools/tools.mk
+
+$(STAMPS)/place.key: FORCE $(STAMPS)/floorplan.done
+	$(call content_key,$@,$(PLACE_INPUTS),)
+
+$(STAMPS)/place.done: $(STAMPS)/place.key
+	@start=$$(date +%s); \
+	    $(ORFS) do-place do-3_6_place_repair_timing > $(FLOW_WORK)/place.log 2>&1 \
+	    || { grep -E "ERROR|Error" $(FLOW_WORK)/place.log | tail -20; exit 1; }; \
+	    echo "placement: $$(( $$(date +%s) - start )) s" | tee $(FLOW_WORK)/place.runtime
+	RESULTS_DIR=$(RESULTS) KIT_DIR=$(KIT_DIR) $(LAYOUT_EXE) -exit -threads 8 flow/write_def.tcl > $(FLOW_WORK)/write_def.log 2>&1
+	RESULTS_DIR=$(RESULTS) KIT_DIR=$(KIT_DIR) REPORTS_DIR=$(REPORTS) CONSTRAINTS_DIR=$(abspath constraints) \
+	    $(LAYOUT_EXE) -exit -threads 8 flow/report_place.tcl > $(FLOW_WORK)/report_place.log 2>&1
+	sha256sum $(PLACED_DEF) > $@
+
+place: $(STAMPS)/place.done
+
+$(PLACED_DEF): $(STAMPS)/place.done
+
+# Picture of the placed layout and of its estimated congestion
+$(STAMPS)/picture.key: FORCE $(STAMPS)/place.done
+	$(call content_key,$@,$(STAMPS)/place.done flow/picture.tcl,)
+
+$(STAMPS)/picture.done: $(STAMPS)/picture.key
+	DEF=$(PLACED_DEF) KIT_DIR=$(KIT_DIR) PICTURE_DIR=$(FLOW_WORK)/pictures QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init flow/picture.tcl > $(FLOW_WORK)/picture.log 2>&1
+	sha256sum $(FLOW_WORK)/pictures/placed.png > $@
+
+picture: $(STAMPS)/picture.done
