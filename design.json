@@ -106,6 +106,8 @@
   "bench": {
     "top": "aisrx_tb",
     "files": [
+      "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
+      "tb/models/sky130_fd_sc_hd__sdlclkp_1.v",
       "tb/aisrx_tb.sv"
     ],
     "inc": [],
@@ -113,8 +115,16 @@
       "tests/cases"
     ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ingress +seed=1",
+      "+test=ingress +seed=2",
+      "+test=ingress +seed=3",
+      "+test=correction",
+      "+test=inject",
+      "+test=resets",
+      "+test=errors"
     ]
   },
   "spec": "doc/specification.rst",

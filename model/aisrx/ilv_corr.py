@@ -2,7 +2,7 @@
 
 LANES = 4
 GAIN_ONE = 0x4000
-DEFAULT_STEP = 0x888
+DEFAULT_STEP = 0xBCC
 
 
 def saturate(value, bits):
