@@ -453,7 +453,7 @@ saturate at their maximum value.
      - BSEL_TAPS
      - RO
      - BAND_TAPS
-     - [7:0] number of band-select taps (64 in this build)
+     - [7:0] number of band-select taps (28 in this build)
    * - 0x0108
      - FFT_SHIFT
      - RW
