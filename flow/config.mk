@@ -47,8 +47,10 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # The floorplan's own repair sizes cells on wire-load guesses before anything is placed, which
 # cost 0.18 mm2 at the first run for nothing the placement repair would not redo. This margin
-# leaves it no endpoint to take.
+# leaves it no endpoint to take. The hooks of the later stages set REPAIR_SETUP_MARGIN in its
+# place.
 export SETUP_SLACK_MARGIN = -10.0
+export REPAIR_SETUP_MARGIN = 0.0
 
 # Routing layers: signals on met1 to met4, met5 carries power only
 export MIN_ROUTING_LAYER = met1
@@ -60,6 +62,22 @@ export FASTROUTE_TCL = $(FLOW_DIR)/layers.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/fence_join.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export TNS_END_PERCENT = 100
+
+# Clock tree. The stage's own repair is skipped: the hook after the tree reads the constraints
+# again, so that port budgets count from the built tree, and repairs there.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 0.15
+
+# Global route. Antennas are repaired in the hook with a margin, in place of the stage's own pass.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+
+# Detailed route
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3

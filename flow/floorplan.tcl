@@ -9,9 +9,11 @@ set dbu [$block getDbUnitsPerMicron]
 lassign [dict get $plan die] die_x1 die_y1 die_x2 die_y2
 lassign [dict get $plan core] core_x1 core_y1 core_x2 core_y2
 
-# PLL keep-out at the south-west corner: no cells, and no wire on any routing layer
+# PLL keep-out at the south-west corner: no cells, and no wire on any routing layer. Cells keep
+# 1 um further off, since a pin wire on a cell that abuts the routing blockage breaks spacing.
 set keepout [expr {round($outline::keepout * $dbu)}]
-set blockage [odb::dbBlockage_create $block 0 0 $keepout $keepout]
+set cell_keepout [expr {round(($outline::keepout + 1.0) * $dbu)}]
+set blockage [odb::dbBlockage_create $block 0 0 $cell_keepout $cell_keepout]
 foreach layer [$tech getLayers] {
     if {[$layer getRoutingLevel] > 0 || [$layer getName] eq "li1"} {
         odb::dbObstruction_create $block $layer 0 0 $keepout $keepout

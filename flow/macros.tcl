@@ -49,15 +49,18 @@ foreach row [dict get $plan rows] {
         [expr {round(($y + $sram_height) * $dbu)}]
 }
 
-# Column gaps: a soft blockage keeps global placement out, so the wires that must pass between
-# the SRAMs find free tracks at the channel mouths; legalization may still use them
+# Column gaps and the east margin beside each row: a soft blockage keeps global placement out,
+# so the wires that must pass between the SRAMs find free tracks at the channel mouths;
+# legalization may still use them. The first placement at 28 taps filled the east margin beside
+# the north rows with FFT cells, and global routing overflowed there.
+lassign [dict get $plan core] core_x1 core_y1 core_x2 core_y2
 foreach row [dict get $plan rows] {
     lassign $row row_name orient y x roles
     set y1 [expr {round($y * $dbu)}]
     set y2 [expr {round(($y + $sram_height) * $dbu)}]
-    for {set index 1} {$index < [llength $roles]} {incr index} {
+    for {set index 1} {$index <= [llength $roles]} {incr index} {
         set gap_x1 [expr {round(($x + $index * $sram_width + ($index - 1) * $outline::column_gap) * $dbu)}]
-        set gap_x2 [expr {$gap_x1 + round($outline::column_gap * $dbu)}]
+        set gap_x2 [expr {$index < [llength $roles] ? $gap_x1 + round($outline::column_gap * $dbu) : round($core_x2 * $dbu)}]
         set gap [odb::dbBlockage_create $block $gap_x1 $y1 $gap_x2 $y2]
         $gap setSoft
     }

@@ -1,5 +1,5 @@
 # Die, core and SRAM rows from the floorplan rules. Plain Tcl, so make can run it with tclsh
-# (tclsh flow/outline.tcl die|core|rows) and the layout hooks can source it.
+# (tclsh flow/outline.tcl die|core|rows|cells) and the layout hooks can source it.
 
 namespace eval outline {
     variable flow_dir [file dirname [file normalize [info script]]]
@@ -13,9 +13,16 @@ namespace eval outline {
     variable max_area_mm2 7.0
     variable utilization 0.55
 
-    # Standard cells the rows must hold: the first full synthesis gave 1.208 mm2 (118,057 cells),
-    # the scan flop swap adds 0.137 mm2 (21,957 flops) and the taps about 0.06 mm2
-    variable cell_area_mm2 1.41
+    # Cell area comes from the synthesized netlist, read once per synthesis into this file
+    variable synth_dir [expr {[info exists ::env(SYNTH_DIR)] ? $::env(SYNTH_DIR) : [file join $flow_dir .. build synth]}]
+    variable area_file [file join $synth_dir cell_area.txt]
+    variable cell_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+    # Growth from the netlist to the placed design. Placement repair and port buffers added 8.8% of
+    # the synthesized cell area at the first placement (0.100 of 1.128 mm2), and the taps take
+    # 1.8% of the rows (one tapvpwrvgnd_1 per 26 um of row).
+    variable repair_growth 0.08
+    variable tap_share 0.018
     variable column_gap 40.0
     variable east_margin 40.0
     variable channel_a 100.0
@@ -53,6 +60,77 @@ proc outline::fit {base nominal} {
         set shift [expr {$shift + $top_grid}]
     }
     return [snap [expr {$nominal + $shift}] 0.01]
+}
+
+# Standard-cell area of the netlist in um2, SRAMs left out, with every flip-flop counted as the
+# scan flip-flop that replaces it after the floorplan
+proc outline::netlist_area {netlist} {
+    variable cell_liberty
+    set areas [dict create]
+    set file [open $cell_liberty]
+    set cell ""
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line -> cell]} {
+            continue
+        }
+        if {$cell ne "" && [regexp {^\s*area\s*:\s*([0-9.]+)} $line -> area]} {
+            dict set areas $cell $area
+            set cell ""
+        }
+    }
+    close $file
+
+    set counts [dict create]
+    set file [open $netlist]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*(sky130_fd_sc_hd__[a-z0-9_]+)\s+\S+\s*\(} $line -> master]} {
+            dict incr counts $master
+        }
+    }
+    close $file
+    if {![dict size $counts]} {
+        error "outline: no standard cells in $netlist"
+    }
+
+    set total 0.0
+    set flops 0
+    set scan_growth 0.0
+    dict for {master count} $counts {
+        if {![dict exists $areas $master]} {
+            error "outline: $master is not in $cell_liberty"
+        }
+        set total [expr {$total + $count * [dict get $areas $master]}]
+        if {[regexp {^sky130_fd_sc_hd__(df[a-z]+_[0-9]+)$} $master -> kind]} {
+            set scan sky130_fd_sc_hd__s$kind
+            if {![dict exists $areas $scan]} {
+                error "outline: no scan flip-flop for $master"
+            }
+            set scan_growth [expr {$scan_growth + $count * ([dict get $areas $scan] - [dict get $areas $master])}]
+            incr flops $count
+        }
+    }
+    return [dict create cells [tcl::mathop::+ {*}[dict values $counts]] flops $flops \
+        netlist_um2 $total scan_um2 $scan_growth]
+}
+
+# Cell area in mm2 from the area file, which 'tclsh flow/outline.tcl cells NETLIST' writes
+proc outline::cell_area_mm2 {} {
+    variable area_file
+    if {![file readable $area_file]} {
+        error "outline: no $area_file; synthesis writes it"
+    }
+    set file [open $area_file]
+    set values [read $file]
+    close $file
+    return [expr {[dict get $values netlist_um2] / 1e6}]
+}
+
+proc outline::scan_area_mm2 {} {
+    variable area_file
+    set file [open $area_file]
+    set values [read $file]
+    close $file
+    return [expr {[dict get $values scan_um2] / 1e6}]
 }
 
 proc outline::sram_size {} {
@@ -156,9 +234,11 @@ proc outline::layout {scale} {
 proc outline::compute {} {
     variable max_area_mm2
     variable utilization
-    variable cell_area_mm2
+    variable repair_growth
+    variable tap_share
 
-    set needed [expr {$cell_area_mm2 * 1e6 / $utilization}]
+    set cell_area_mm2 [expr {[cell_area_mm2] * (1 + $repair_growth) + [scan_area_mm2]}]
+    set needed [expr {$cell_area_mm2 * 1e6 / ($utilization - $tap_share)}]
     set scale 1.0
     set plan [layout $scale]
     while {[dict get $plan row_area] < $needed} {
@@ -175,6 +255,10 @@ proc outline::compute {} {
 }
 
 if {[info exists argv0] && [file normalize $argv0] eq [file normalize [info script]]} {
+    if {[lindex $argv 0] eq "cells"} {
+        puts [outline::netlist_area [lindex $argv 1]]
+        exit 0
+    }
     set plan [outline::compute]
     switch -- [lindex $argv 0] {
         die { puts [dict get $plan die] }

@@ -458,12 +458,141 @@ if {[llength $plain]} {
 if {[llength $loose_enable]} {
     fail "scan: [llength $loose_enable] scan enables not driven from scan_en, such as [lrange $loose_enable 0 4]"
 }
-if {$stitched == 0} {
-    puts "note: scan chains are not stitched yet (every scan data pin is open), so chains are not checked"
-} elseif {$stitched != $scan} {
+if {$stitched != $scan} {
     fail "scan: $stitched of $scan scan data pins are connected"
-} else {
-    puts "note: chains are stitched; their order and domains are checked by the scan shift simulation"
+}
+
+# Chains: each scan_in[k] reaches scan_out[k] through scan flops alone (buffers between them
+# allowed), inside one clock domain, with every scan flop on one chain. Chains 0 to 15 shift on
+# core_clk, 16 to 19 on the lane clocks and 20 on apb_clk; a clock's chains differ in length by
+# one flop at most, and none starts or ends on a synchronizer's first stage.
+set chain_clocks [list {*}[lrepeat 16 core_clk] lane_clk0 lane_clk1 lane_clk2 lane_clk3 apb_clk]
+set first_stage {(^|[./])meta(_n)?(\[[0-9]+\])?(\$.*)?$}
+proc buffer_like {inst} {
+    regexp {__(buf|clkbuf|bufbuf|dlygate[a-z0-9]*|dlymetal[a-z0-9]*|clkdlybuf[a-z0-9]*)_[0-9]+$} [[$inst getMaster] getName]
+}
+proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 200} {incr depth} {
+        set bterms [$net getBTerms]
+        if {[llength $bterms]} {
+            return [[lindex $bterms 0] getName]
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        if {[string match "*__sdlclkp_*" [[$driver getMaster] getName]]} {
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[buffer_like $driver]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+proc inverter_like {inst} {
+    regexp {__(inv|clkinv|clkinvlp|bufinv)_[0-9]+$} [[$inst getMaster] getName]
+}
+# Scan data pins and scan_out ports that a net reaches through buffers and pairs of inverters;
+# one reached through an odd count of inverters counts as a break
+proc scan_loads {net} {
+    set found {}
+    set pending [list $net 0]
+    while {[llength $pending]} {
+        set pending [lassign $pending net inverted]
+        foreach bterm [$net getBTerms] {
+            if {[string match "scan_out*" [$bterm getName]]} {
+                lappend found [expr {$inverted ? "inverted" : [$bterm getName]}]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                lappend found [expr {$inverted ? "inverted" : $inst}]
+            } elseif {[buffer_like $inst]} {
+                lappend pending [[$inst findITerm X] getNet] $inverted
+            } elseif {[inverter_like $inst]} {
+                lappend pending [[$inst findITerm Y] getNet] [expr {!$inverted}]
+            }
+        }
+    }
+    return $found
+}
+if {$scan && $stitched == $scan} {
+    set on_chain [dict create]
+    set lengths [dict create]
+    set chain_faults 0
+    for {set index 0} {$index < [llength $chain_clocks]} {incr index} {
+        set clock [lindex $chain_clocks $index]
+        set bterm [$block findBTerm "scan_in\[$index\]"]
+        set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+        set length 0
+        set last ""
+        set ended 0
+        while {$net ne "NULL"} {
+            set loads [scan_loads $net]
+            if {[llength $loads] != 1} {
+                fail "scan: chain $index branches or stops after [llength $on_chain] flops ($length in it): [llength $loads] scan loads"
+                incr chain_faults
+                break
+            }
+            set next [lindex $loads 0]
+            if {$next eq "inverted"} {
+                fail "scan: chain $index passes an odd count of inverters after $length flops"
+                incr chain_faults
+                break
+            }
+            if {$next eq "scan_out\[$index\]"} {
+                set ended 1
+                break
+            }
+            if {[string match "scan_out*" $next]} {
+                fail "scan: chain $index ends on $next"
+                incr chain_faults
+                break
+            }
+            if {[dict exists $on_chain $next]} {
+                fail "scan: [$next getName] is on chains [dict get $on_chain $next] and $index"
+                incr chain_faults
+                break
+            }
+            dict set on_chain $next $index
+            if {$length == 0 && [regexp $first_stage [$next getName]]} {
+                fail "scan: chain $index starts on the synchronizer stage [$next getName]"
+            }
+            set port [clock_port $next]
+            if {$port ne $clock} {
+                fail "scan: chain $index ($clock) holds [$next getName] on [expr {$port eq "" ? "an untraced clock" : $port}]"
+                incr chain_faults
+            }
+            set last $next
+            incr length
+            set net [[$next findITerm Q] getNet]
+        }
+        if {$ended && $last ne "" && [regexp $first_stage [$last getName]]} {
+            fail "scan: chain $index ends on the synchronizer stage [$last getName]"
+        }
+        dict lappend lengths $clock $length
+    }
+    if {[dict size $on_chain] != $scan} {
+        fail "scan: [dict size $on_chain] of $scan scan flops are on the chains"
+    }
+    dict for {clock values} $lengths {
+        if {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values] > 1} {
+            fail "scan: chains on $clock are unbalanced: $values"
+        }
+    }
+    if {!$chain_faults && [dict size $on_chain] == $scan} {
+        pass "scan: [llength $chain_clocks] chains hold all $scan scan flops, lengths [dict values $lengths]"
+    }
 }
 
 if {$failures} {
