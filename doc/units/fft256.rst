@@ -101,16 +101,16 @@ Kernel structure
 
 The kernel is four radix-2 delay-feedback stages (delay lines of 8, 4, 2 and 1), with the
 16-point twiddle between the second and third. A read sample is a token. Each stage advances only
-on a token, and every token leaves the kernel exactly 10 cycles after it enters, carrying the
+on a token, and every token leaves the kernel exactly 12 cycles after it enters, carrying the
 result 15 tokens older. A pass therefore feeds 256 read tokens and then 16 flush tokens without a
 read. The first 15 results of a pass and the last one are stale and are not written.
 
-The 256-point twiddle multiplier uses two stages (partial products on the twiddle bytes, then the
-sum with rounding). The 16-point twiddle needs no general multiplier. W\ :sup:`16 e` is split
+The 256-point twiddle multiplier uses three stages: the operands times the four 4-bit digits of
+the twiddle (the top digit signed), the byte products, then the sum with rounding. The 16-point twiddle needs no general multiplier. W\ :sup:`16 e` is split
 into j\ :sup:`e/4` (for *e* = 4, 6 and 9), an exact swap and negation, and the table entry at 0,
 22.5, 45 or 67.5 degrees. The first stage turns the operands and forms the sum and difference that
-the 45-degree case needs, and the second multiplies by the fixed values 15137, 11585 and 6270 and
-rounds. Because the table is built from a quarter wave, the result is bit for bit that of a full
+the 45-degree case needs, the second multiplies by the fixed values 15137, 11585 and 6270, and the
+third adds the two products and rounds. Because the table is built from a quarter wave, the result is bit for bit that of a full
 complex multiply by the table entry. For example, *e* = 9 multiplies -b by the 22.5-degree entry
 (15137, 6270).
 
@@ -118,7 +118,9 @@ Port schedule
 -------------
 
 The buffer has one port, used through an 8-cycle pattern that repeats from the moment
-``enable`` rises.
+``enable`` rises. Read data for the kernel passes the macro's read register and then a register of
+its own, because the kernel is placed along the channel away from the macro. With the 12 cycles of
+the kernel, a result is written 15 cycles after its read.
 
 .. list-table::
    :header-rows: 1
@@ -127,18 +129,18 @@ The buffer has one port, used through an 8-cycle pattern that repeats from the m
      - Use
    * - 0, 2, 5
      - Kernel token (a read except for flush tokens)
-   * - 4, 6, 1
-     - Kernel result write, 12 cycles after its read
-   * - 3, 7
+   * - 7, 1, 4
+     - Kernel result write, 15 cycles after its read
+   * - 3, 6
      - Filter-bank writes only
-   * - any but 3, 7
+   * - any but 3, 6
      - Readout reads, when the engine reads out
 
 A filter-bank value waits in a two-entry queue and is written in the first cycle the engine
-leaves free, which is at most 4 cycles away. A pass takes about 736 cycles, the two passes about
-1,476 cycles from the frame's last write to the start of the readout. The context scan takes one cycle per context
+leaves free, which is at most 5 cycles away. A pass takes about 739 cycles, the two passes about
+1,482 cycles from the frame's last write to the start of the readout. The context scan takes one cycle per context
 plus the skipped filter-bank cycles (16 to 22 cycles), and 361 cycles in all when the full vector
-is read. At 6.4 MS/s the engine is therefore busy about 1,840 of every 2,048 cycles, and
+is read. At 6.4 MS/s the engine is therefore busy about 1,846 of every 2,048 cycles, and
 the readout of frame *f* ends long before frame *f* + 2 is written into the same half.
 
 Port use per frame is 256 filter-bank writes, 512 reads and 512 writes for the two passes, and
@@ -156,11 +158,11 @@ Timing
    * - Last filter-bank output of the frame
      - 1,020
    * - Readout starts (``frame_strobe``)
-     - 2,500
+     - 2,506
    * - First context sample
-     - 2,503 or later
+     - 2,509 or later
    * - Next ``frame_strobe``
-     - 4,548
+     - 4,554
 
 Channel vectors follow each other exactly 2,048 cycles apart when the filter bank runs at the
 full rate, because the engine's schedule does not depend on the data.

@@ -73,7 +73,7 @@ two-entry queue until then.
 Coefficient *n* = *k* + 256\ *t* is stored in macro *p* mod 4, word {*p*\ [2], *k*}, with *p* =
 *t* / 2; an even tap sits in bits [15:0] and an odd tap in [31:16]. Each cycle reads one word from
 two macros (macros 0 and 1 in cycles 0 and 2, macros 2 and 3 in cycles 1 and 3), which gives the
-four coefficients of that cycle. An APB write uses the byte mask of its half, so no read is
+four coefficients of that cycle as a 64-bit bus. An APB write uses the byte mask of its half, so no read is
 needed.
 
 The history holds exactly 4,096 samples, so each new sample overwrites one that a branch of the
@@ -105,18 +105,44 @@ Timing
    * - First branch read (branch 255, taps 0 to 3)
      - 1
    * - First output (``frame_start``)
-     - 11
+     - 14
    * - Last output (branch 0)
-     - 1,031
+     - 1,034
    * - Next boundary at 6.4 MS/s
      - 2,048
 
-Each branch read passes through the macro (2 cycles), the tap select, the partial products (each
-16 x 16 product as two 16 x 8 products), the lane sum, the accumulator and the round-and-saturate
-register. The lane sum is also the second multiplier stage. It adds the low-byte products of the
-four lanes and the high-byte products apart, and the accumulator adds the high sum, shifted left by
-8 bits, to the low sum and the running total. Read data goes straight from each macro into its
-wrapper register, and all selection happens after that register.
+A branch read passes through these register stages after its address:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Content
+   * - Macro and its read register
+     - 2 cycles. Read data goes straight from each macro into its wrapper register.
+   * - Read stage
+     - History macros *m* and *m* + 4 are never read in the same cycle, so each pair is reduced to
+       the word that was read (128 bits). The two coefficient words form the 64-bit bus.
+   * - Tap select
+     - Rotation of the four history words onto the lanes, and the start mask.
+   * - Nibble products
+     - Each tap times the four 4-bit digits of its coefficient (the top digit signed), 20 bits.
+   * - Byte products
+     - The nibble products combined into the low-byte (25 bits) and high-byte (24 bits) products.
+   * - Lane sums
+     - The four lanes' low-byte products and high-byte products summed apart (27 and 26 bits).
+   * - Accumulator
+     - The high sum shifted left by 8 bits, plus the low sum and the running total (36 bits).
+   * - Round and saturate
+     - ``narrow`` to 16 bits.
+   * - Output register
+     - The branch output toward the FFT queue.
+
+The read stage and the output register carry no logic on the long wires. The history macros lie
+on both sides of the filter-bank channel and the coefficient macros two rows south, so their data
+gets a full cycle to reach the multipliers. In the same way, the branch outputs get a full cycle to
+cross the spine to the FFT. The two multiplier stages follow the rule that a 16 x 16 product takes
+two stages.
 
 Checks
 ------

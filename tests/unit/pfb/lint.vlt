@@ -5,3 +5,5 @@ lint_off -rule UNUSEDPARAM -file "*aisrx_pkg.sv"
 lint_off -rule PINCONNECTEMPTY -file "*sram_512x32.sv"
 // The clock-gate cell model is a latch by design
 lint_off -rule LATCH -file "*sky130_fd_sc_hd__sdlclkp_1.v"
+// The schedule assertions are disabled by the asynchronous reset
+lint_off -rule SYNCASYNCNET -file "*pfb.sv"
