@@ -1,7 +1,7 @@
 # Assiniboine-AISRX build
 #
-# make test       what CI runs: model tests, unit tests, bench, sign-off of the sources,
-#                 synthesis, placement, floorplan check and the early sign-off
+# make test       what CI runs: model and unit tests, the bench, sign-off of the sources,
+#                 the flow through routing with its checks, and equivalence
 # make signoff    every stage from a clean checkout, then the whole sign-off
 
 SHELL := /bin/bash
@@ -20,7 +20,7 @@ include flow/flow.mk
 include tb/bench.mk
 include scripts/checks.mk
 
-.PHONY: test lint model-test unit signoff-sources early check-floorplan signoff
+.PHONY: test lint model-test unit signoff-sources early check-floorplan layout-checks signoff
 
 # Sources
 lint:
@@ -32,18 +32,23 @@ model-test:
 unit:
 	@set -e; for dir in tests/unit/*/; do echo "== $$dir"; $(MAKE) -C $$dir; done
 
-# Sign-off of the sources: lock, design and bench
+# Sign-off of the sources: lock, design, bench, coverage and mutants
 signoff-sources:
-	signoff run signoff/aisrx.toml --only lock,design,bench
+	signoff run signoff/aisrx.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-sources
 
-# Early sign-off on the placed design
-early: $(PLACED_DEF)
+# Early sign-off of the constraints and taps on the placed design
+early: place
 	signoff run signoff/aisrx.toml --early $(PLACED_DEF)
 
-check-floorplan: $(PLACED_DEF)
+check-floorplan: place
 	$(FLOORPLAN_CHECK)
 
-test: model-test unit bench signoff-sources place check-floorplan early
+# The routed layout against the constraints: unconstrained endpoints, unmatched constraints,
+# illegal macros, open supplies, unrouted nets, router DRC and slack, with the pending list
+layout-checks: layout
+	signoff run signoff/aisrx.toml --only constrained,exceptions,macros,grid,routing,slack --out $(BUILD)/signoff-layout
+
+test: model-test unit bench signoff-sources early check-floorplan layout-checks equiv
 
 # Whole sign-off, then the project's own checks of what the sign-off does not measure
 signoff: layout
