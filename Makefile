@@ -30,7 +30,7 @@ model-test:
 	@set -e; for test in model/tests/test_*.py; do echo "== $$test"; $(PYTHON) $$test; done
 
 unit:
-	@set -e; for dir in tests/unit/*/; do echo "== $$dir"; $(MAKE) -C $$dir; done
+	@set -e; for dir in tests/unit/*/; do echo "== $$dir"; mkdir -p $(BUILD)/unit/$$(basename $$dir); $(MAKE) -C $$dir; done
 
 # Sign-off of the sources: lock, design, bench, coverage and mutants
 signoff-sources:
