@@ -63,6 +63,8 @@ module aisrx_tb;
   // Sizes the bench relies on
   localparam int BAND_TAPS = aisrx_pkg::BAND_TAPS;
   localparam int FLAG_INTERVAL = 256;
+  localparam longint LANE_INPUT_DELAY_PS = 2500;
+  localparam longint EDGE_CLEARANCE_PS = 500;
   localparam int MAX_SKEW_WORDS = 8;
   localparam int LATENCY_LIMIT = 8;
   localparam int CAPTURE_WORDS = 512;
@@ -89,9 +91,14 @@ module aisrx_tb;
   logic apb_clk = 1'b0;
   logic [3:0] lane_clk = '0;
 
+  // At power-up test_mode passes the reset pins straight to the domain resets until the
+  // synchronizers hold them, so no clock edge sees an unknown reset in a four-state simulator.
+  // The pins fall before the first clock edge, because Verilator starts at zero and an
+  // asynchronous reset that is low from the start never acts on a register with a gated clock.
   logic core_rst_n = 1'b1;
   logic apb_rst_n = 1'b1;
   logic [3:0] lane_rst_n = '1;
+  logic test_mode = 1'b1;
 
   // Lane pins
   logic [11:0] lane_data [4];
@@ -149,7 +156,7 @@ module aisrx_tb;
     .apb_pready    (apb_pready),
     .apb_pslverr   (apb_pslverr),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (21'd0),
     .scan_out      (scan_out)
   );
@@ -243,14 +250,14 @@ module aisrx_tb;
   longint apb_start_ps = 3000;
   longint apb_high_ps = 10000;
 
-  // The APB clock falls on a core clock edge, as the lane clocks do
-
+  // The APB clock falls on a core clock edge 4.1 to 9.0 ns after it rises. The APB inputs change
+  // at that falling edge, inside the 9 ns input delay.
   initial begin
     wait (clocks_ready);
     #(ps_to_ns(apb_start_ps));
     forever begin
       apb_clk = 1'b1;
-      apb_high_ps = ((now_ps() + 5000) / half_ps + 1) * half_ps - now_ps();
+      apb_high_ps = ((now_ps() + 4100) / half_ps + 1) * half_ps - now_ps();
       #(ps_to_ns(apb_high_ps));
       apb_clk = 1'b0;
       #(ps_to_ns(20000 - apb_high_ps));
@@ -366,6 +373,9 @@ module aisrx_tb;
   int lane_pause_cycles [4];
   int lane_fast_cycles [4];
   longint lane_edge_ps [4];
+  longint lane_next_rise_ps [4];
+  longint lane_drive_ps [4];
+  bit lanes_held = 1'b0;
 
   // Word sequence per lane
   longint lane_word [4];
@@ -385,6 +395,8 @@ module aisrx_tb;
       lane_pause_cycles[lane] = 0;
       lane_fast_cycles[lane] = 0;
       lane_edge_ps[lane] = 0;
+      lane_next_rise_ps[lane] = -1;
+      lane_drive_ps[lane] = -1;
       lane_word[lane] = -100000;
       lane_restart[lane] = 1'b0;
       lane_restart_word[lane] = 0;
@@ -419,6 +431,34 @@ module aisrx_tb;
     flag_pin_ps[slot][lane] = time_ps;
   endfunction
 
+  // Pin change time of a lane whose clock rises now. Every time step costs the simulator an
+  // evaluation of the whole design, so the pins change with an event already due inside the input
+  // window where there is one: a core clock edge, an APB clock edge, or another lane's edge or pins.
+  function automatic longint lane_drive_time(int lane);
+    longint earliest;
+    longint latest;
+    longint candidate;
+    earliest = now_ps() + 1000;
+    latest = now_ps() + 4000;
+    candidate = (earliest / half_ps + 1) * half_ps;
+    if (candidate <= latest) begin
+      return candidate;
+    end
+    candidate = apb_start_ps + ((earliest - apb_start_ps) / 20000 + 1) * 20000;
+    if (candidate <= latest) begin
+      return candidate;
+    end
+    for (int other = 0; other < 4; other++) begin
+      if (other != lane && lane_next_rise_ps[other] >= earliest && lane_next_rise_ps[other] <= latest) begin
+        return lane_next_rise_ps[other];
+      end
+      if (other != lane && lane_drive_ps[other] >= earliest && lane_drive_ps[other] <= latest) begin
+        return lane_drive_ps[other];
+      end
+    end
+    return now_ps() + LANE_INPUT_DELAY_PS;
+  endfunction
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     longint high_ps;
     longint low_ps;
@@ -429,8 +469,12 @@ module aisrx_tb;
       wait (clocks_ready);
       #(ps_to_ns(lane_start_ps[lane]));
       forever begin
-        if (lane_pause_cycles[lane] > 0) begin
+        if (lanes_held) begin
+          lane_next_rise_ps[lane] = -1;
+          wait (!lanes_held);
+        end else if (lane_pause_cycles[lane] > 0) begin
           lane_pause_cycles[lane]--;
+          lane_next_rise_ps[lane] = -1;
           #(ps_to_ns(period_ps));
         end else begin
           // The falling edge is moved onto the next core clock edge at least 2 ns on. Only the
@@ -460,6 +504,7 @@ module aisrx_tb;
             lane_jump_ps[lane] = 0;
           end
 
+          lane_next_rise_ps[lane] = now_ps() + high_ps + low_ps;
           lane_clk[lane] = 1'b1;
           #(ps_to_ns(high_ps));
           lane_clk[lane] = 1'b0;
@@ -468,8 +513,9 @@ module aisrx_tb;
       end
     end
 
-    // Lane words change at the pin right at the lane clock edge. A delay inside the input window
-    // would make no difference without cell delays and adds four time steps per cycle.
+    // Lane words change at the pin inside the input window, 1.0 to 4.0 ns after the lane clock.
+    // The wait is a plain delay, shorter than the fast lane period. Verilator holds a process
+    // through an intra-assignment delay, which made this driver miss every other fast edge.
     initial begin
       longint word;
       longint flagged_word;
@@ -500,11 +546,13 @@ module aisrx_tb;
             lane_moved_flag[lane] = -1;
           end
         end
-        lane_data[lane] <= data;
-        lane_flag[lane] <= flag;
         if (flag && word % FLAG_INTERVAL == 0) begin
           flagged_word = word;
         end
+        lane_drive_ps[lane] = lane_drive_time(lane);
+        #(ps_to_ns(lane_drive_ps[lane] - now_ps()));
+        lane_data[lane] = data;
+        lane_flag[lane] = flag;
       end
     end
   end
@@ -574,15 +622,51 @@ module aisrx_tb;
   bit core_in_reset = 1'b1;
   bit apb_in_reset = 1'b1;
 
+  // A reset pin never changes within EDGE_CLEARANCE_PS of an edge of its own clock. Without delays
+  // a change on the edge itself is a race, which the RTL and its synthesized form may decide apart.
+  task automatic clear_of_core_edge();
+    longint phase;
+    phase = (now_ps() + period_ps - half_ps) % period_ps;
+    if (phase < EDGE_CLEARANCE_PS) begin
+      #(ps_to_ns(EDGE_CLEARANCE_PS - phase));
+    end else if (phase > period_ps - EDGE_CLEARANCE_PS) begin
+      #(ps_to_ns(period_ps - phase + EDGE_CLEARANCE_PS));
+    end
+  endtask
+
+  task automatic clear_of_apb_edge();
+    longint phase;
+    phase = (now_ps() + 20000 - apb_start_ps) % 20000;
+    if (phase < EDGE_CLEARANCE_PS) begin
+      #(ps_to_ns(EDGE_CLEARANCE_PS - phase));
+    end else if (phase > 20000 - EDGE_CLEARANCE_PS) begin
+      #(ps_to_ns(20000 - phase + EDGE_CLEARANCE_PS));
+    end
+  endtask
+
+  task automatic set_apb_reset(logic value);
+    clear_of_apb_edge();
+    apb_rst_n = value;
+  endtask
+
+  // Lane pins move a random time after an edge of their lane, short of the next edge even at the fast rate
+  task automatic set_lane_reset(int lane, logic value);
+    @(posedge lane_clk[lane]);
+    #(ps_to_ns(longint'(random_range(100, int'(half_ps) - int'(EDGE_CLEARANCE_PS)))));
+    lane_rst_n[lane] = value;
+  endtask
+
   // Pin edges are placed at a random point of the cycle, as the resets are asynchronous
   task automatic core_reset_assert();
     #(ps_to_ns(longint'(random_range(100, int'(period_ps) - 100))));
+    clear_of_core_edge();
     core_rst_n = 1'b0;
     core_in_reset = 1'b1;
   endtask
 
   // Edge 0 is the first core edge that samples the pin high
   task automatic core_reset_release();
+    clear_of_core_edge();
     core_rst_n = 1'b1;
     core_release_edge = core_edge_after(now_ps());
     fork
@@ -601,30 +685,11 @@ module aisrx_tb;
     core_reset_release();
   endtask
 
-  task automatic apb_reset(int cycles);
-    #(ps_to_ns(longint'(random_range(100, 19900))));
-    apb_rst_n = 1'b0;
-    apb_in_reset = 1'b1;
-    apb_cycles(cycles);
-    #(ps_to_ns(longint'(random_range(100, 19900))));
-    apb_rst_n = 1'b1;
-    fork
-      begin
-        apb_cycles(3);
-        if (apb_rst_n) begin
-          apb_in_reset = 1'b0;
-        end
-      end
-    join_none
-  endtask
-
+  // The pulse spans one edge more than asked, so it is never shorter than the given cycles
   task automatic lane_reset(int lane, int cycles);
-    @(posedge lane_clk[lane]);
-    #(ps_to_ns(longint'(random_range(100, int'(half_ps)))));
-    lane_rst_n[lane] = 1'b0;
+    set_lane_reset(lane, 1'b0);
     repeat (cycles) @(posedge lane_clk[lane]);
-    #(ps_to_ns(longint'(random_range(100, int'(half_ps)))));
-    lane_rst_n[lane] = 1'b1;
+    set_lane_reset(lane, 1'b1);
   endtask
 
   // CYCLE value that logic sampling the counter at core edge n sees
@@ -636,6 +701,8 @@ module aisrx_tb;
 
   bit apb_abort = 1'b0;
   int apb_wait_limit = 400;
+  longint apb_response_edge = 0;
+  int apb_access_cycles = 0;
 
   task automatic apb_transfer(input bit write, input logic [15:0] address, input logic [31:0] wdata,
                               output logic [31:0] rdata, output bit slverr, output bit completed);
@@ -643,40 +710,49 @@ module aisrx_tb;
     completed = 1'b0;
     rdata = '0;
     slverr = 1'b0;
+
+    // Setup phase
     @(posedge apb_clk);
-    apb_psel <= 1'b1;
-    apb_penable <= 1'b0;
-    apb_pwrite <= write;
-    apb_paddr <= address;
-    apb_pwdata <= wdata;
+    @(negedge apb_clk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = wdata;
     @(posedge apb_clk);
-    waited = 0;
-    forever begin
-      if (apb_abort) begin
-        break;
-      end
-      apb_penable <= 1'b1;
-      @(posedge apb_clk);
-      if (apb_abort) begin
-        break;
-      end
-      if (apb_pready === 1'b1) begin
-        completed = 1'b1;
-        rdata = apb_prdata;
-        slverr = apb_pslverr === 1'b1;
-        if ($isunknown(apb_pslverr) || (!write && $isunknown(apb_prdata))) begin
-          fail($sformatf("APB response unknown at 0x%04h", address));
+
+    // Access phase, sampled at each rising edge
+    if (!apb_abort) begin
+      @(negedge apb_clk);
+      apb_penable = 1'b1;
+      waited = 0;
+      forever begin
+        @(posedge apb_clk);
+        if (apb_abort) begin
+          break;
         end
-        break;
-      end
-      waited++;
-      if (waited > apb_wait_limit) begin
-        $display("BENCH FAIL APB access to 0x%04h got no pready", address);
-        $finish;
+        if (apb_pready === 1'b1) begin
+          completed = 1'b1;
+          apb_response_edge = core_edges;
+          apb_access_cycles = waited + 1;
+          rdata = apb_prdata;
+          slverr = apb_pslverr === 1'b1;
+          if ($isunknown(apb_pslverr) || (!write && $isunknown(apb_prdata))) begin
+            fail($sformatf("APB response unknown at 0x%04h", address));
+          end
+          break;
+        end
+        waited++;
+        if (waited > apb_wait_limit) begin
+          $display("BENCH FAIL APB access to 0x%04h got no pready", address);
+          $finish;
+        end
       end
     end
-    apb_psel <= 1'b0;
-    apb_penable <= 1'b0;
+
+    @(negedge apb_clk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
   endtask
 
   task automatic apb_write(logic [15:0] address, logic [31:0] wdata);
@@ -736,7 +812,7 @@ module aisrx_tb;
     longint last;
     first = cycle_at_edge(core_edges);
     apb_read(REG_CYCLE, rdata);
-    last = cycle_at_edge(core_edges - 1);
+    last = cycle_at_edge(apb_response_edge - 1);
     value = longint'(rdata);
     if (value < first || value > last) begin
       fail($sformatf("CYCLE reads %0d outside the access window %0d..%0d", value, first, last));
@@ -766,7 +842,17 @@ module aisrx_tb;
         packet_position = 0;
       end
     end
-    m_axis_tready <= !ready_stopped && int'(random32() % 100) < ready_percent;
+  end
+
+  // Ready changes at the falling edge, inside the 4.9 ns input delay. Its pattern has a generator of
+  // its own, because the order in which processes of one time step draw numbers is the simulator's.
+  longint unsigned ready_state = 64'hD1B54A32D192ED03;
+
+  always @(negedge core_clk) begin
+    ready_state ^= ready_state << 13;
+    ready_state ^= ready_state >> 7;
+    ready_state ^= ready_state << 17;
+    m_axis_tready = !ready_stopped && int'(ready_state[63:32] % 100) < ready_percent;
   end
 
   // Stream rules: a word offered is held until taken, and nothing is offered in reset
@@ -949,25 +1035,24 @@ module aisrx_tb;
     end
   endtask
 
-  // All domains through reset, lanes restarted with the given skew
-  // The pins start high and then fall, so the synchronized resets fall too, whatever the start state
+  // Power-up: every domain leaves reset, and the lanes restart with the given skew
   task automatic reset_all(longint first_word, int skew [4]);
     core_cycles(4);
     apb_cycles(4);
-    apb_abort = 1'b1;
-    core_rst_n = 1'b0;
-    apb_rst_n = 1'b0;
-    lane_rst_n = '0;
-    core_in_reset = 1'b1;
-    apb_in_reset = 1'b1;
+    #(ps_to_ns(half_ps));
+    test_mode = 1'b0;
     core_cycles(16);
-    apb_abort = 1'b0;
     lanes_random_phase();
     lanes_restart(first_word, skew);
     forget_flags();
-    lane_rst_n = '1;
+    fork
+      set_lane_reset(0, 1'b1);
+      set_lane_reset(1, 1'b1);
+      set_lane_reset(2, 1'b1);
+      set_lane_reset(3, 1'b1);
+    join
     #(ps_to_ns(longint'(random_range(100, 9000))));
-    apb_rst_n = 1'b1;
+    set_apb_reset(1'b1);
     core_cycles(random_range(1, 3));
     #(ps_to_ns(longint'(random_range(100, 9000))));
     core_reset_release();
@@ -1323,11 +1408,11 @@ module aisrx_tb;
 
   task automatic apb_reset_now(int cycles);
     apb_abort = 1'b1;
-    apb_rst_n = 1'b0;
+    set_apb_reset(1'b0);
     apb_in_reset = 1'b1;
     apb_cycles(cycles);
     #(ps_to_ns(longint'(random_range(100, 19900))));
-    apb_rst_n = 1'b1;
+    set_apb_reset(1'b1);
     apb_abort = 1'b0;
     fork
       begin
@@ -1392,11 +1477,11 @@ module aisrx_tb;
     // Access in the first APB cycle after the APB reset ends
     for (int round = 0; round < 2; round++) begin
       apb_abort = 1'b1;
-      apb_rst_n = 1'b0;
+      set_apb_reset(1'b0);
       apb_in_reset = 1'b1;
       apb_cycles(APB_RESET_CYCLES);
       #(ps_to_ns(longint'(random_range(100, 19900))));
-      apb_rst_n = 1'b1;
+      set_apb_reset(1'b1);
       apb_abort = 1'b0;
       apb_in_reset = 1'b0;
       if (round == 0) begin
@@ -1737,7 +1822,13 @@ module aisrx_tb;
     bring_up_quiet(skew);
     lanes_drift(1, 1500);
     apb_expect(REG_BSEL_TAPS, 32'(BAND_TAPS), 32'hFF, "BSEL_TAPS");
+
+    // The lane clocks stop while the coefficients load. The lanes carry nothing then, and their
+    // edges would take most of the simulation time.
+    lanes_held = 1'b1;
     load_filters("prototype.hex");
+    lanes_held = 1'b0;
+    lanes_random_phase();
     apb_write(REG_EST_STEP, 32'hBCC);
     apb_write(REG_CTRL, 32'((1 << CTRL_PFB_EN) | (1 << CTRL_EST_EN)));
     apb_write(REG_COMMAND, CMD_FRAME_CLEAR);
@@ -1982,6 +2073,9 @@ module aisrx_tb;
     logic [31:0] words [$];
     bit received;
     int slot;
+    logic [15:0] used_contexts;
+    int next_kind;
+    int next_context;
 
     set_watchdog(20000);
     foreach (stream_case[index]) begin
@@ -1992,8 +2086,10 @@ module aisrx_tb;
     stream_case_position = 1;
     use_counting_pattern();
     random_skew(skew);
-    bring_up(skew);
+    bring_up_quiet(skew);
 
+    // Messages enter by injection alone, so the lanes wait with their clocks stopped
+    lanes_held = 1'b1;
     apb_expect(REG_DEMOD_CFG, DEMOD_CFG_RESET, 32'hFFFFFFFF, "DEMOD_CFG reset value");
     apb_write(REG_CTRL, 32'(1 << CTRL_RX_EN));
     slot = 1234;
@@ -2001,12 +2097,14 @@ module aisrx_tb;
     ready_percent = 60;
     messages = 0;
     stalled_words = 0;
+    used_contexts = '0;
 
     for (int frame = 0; frame < frames; frame++) begin
       if (int'(stream_case[stream_case_position]) == KIND_STALLED) begin
         ready_stop_after = 6;
       end
       inject_frame(kind, slot_context, packet_words, packet_position, phase_low, phase_high);
+      used_contexts[slot_context] = 1'b1;
       case (kind)
         KIND_NORMAL: begin
           check_message(packet_words, packet_position, slot, phase_low, phase_high,
@@ -2070,13 +2168,21 @@ module aisrx_tb;
         default: fail($sformatf("unknown frame kind %0d in the injection file", kind));
       endcase
 
-      // Contexts that take a second frame start from zero, as the model does
-      if (frame + 1 < frames && int'(stream_case[stream_case_position]) >= KIND_BAD_CRC) begin
-        apb_write(REG_CTRL, 32'h0);
-        apb_write(REG_CTRL, 32'(1 << CTRL_RX_EN));
+      // A context that takes a second frame starts from zero, as the model does, except for the
+      // frame that a stalled message makes the store drop
+      if (frame + 1 < frames) begin
+        next_kind = int'(stream_case[stream_case_position]);
+        next_context = int'(stream_case[stream_case_position + 1]);
+        if (next_kind != KIND_DROPPED && used_contexts[next_context]) begin
+          apb_write(REG_CTRL, 32'h0);
+          apb_write(REG_CTRL, 32'(1 << CTRL_RX_EN));
+        end
       end
     end
     apb_expect(REG_MSG_COUNT, 32'(messages), 32'hFFFF, "MSG_COUNT at the end");
+    apb_expect(REG_DROP_COUNT, 32'd1, 32'hFFFF, "DROP_COUNT at the end");
+    apb_expect(REG_CRC_ERROR_COUNT, 32'd1, 32'hFFFF, "CRC_ERROR_COUNT at the end");
+    apb_expect(REG_ABORT_COUNT, 32'd1, 32'hFFFF, "ABORT_COUNT at the end");
 
     // Counters clear, and a capture works again once reception is off
     apb_write(REG_COMMAND, CMD_COUNTER_CLEAR);
@@ -2085,6 +2191,9 @@ module aisrx_tb;
     apb_expect(REG_CRC_ERROR_COUNT, 32'd0, 32'hFFFF, "CRC_ERROR_COUNT after COUNTER_CLEAR");
     apb_expect(REG_ABORT_COUNT, 32'd0, 32'hFFFF, "ABORT_COUNT after COUNTER_CLEAR");
     apb_write(REG_CTRL, 32'h0);
+    lanes_held = 1'b0;
+    lanes_random_phase();
+    start_lanes(skew);
     capture(0, 1, words, received);
     if (received) begin
       check_ingress_capture(1, words, aligned_word, "capture after the messages");
@@ -2102,6 +2211,8 @@ module aisrx_tb;
     bit completed;
     logic [15:0] unmapped [$];
     logic [15:0] read_only [$];
+    longint pair_edge_ps;
+    int register_cycles;
 
     set_watchdog(4000);
     use_counting_pattern();
@@ -2155,6 +2266,23 @@ module aisrx_tb;
       apb_write_error(REG_CAPTURE, 32'(tap), "tap above 6");
     end
     apb_expect(REG_CAPTURE, 32'h16, 32'h3F, "CAPTURE after refused writes");
+
+    // A band-select tap read takes two core cycles longer than a register read. Each pair reads a
+    // register and, 21 APB cycles later, a tap at the same phase of the two clocks to within 62 ps.
+    // Pairs start 41 APB cycles apart, so their phases step back through the core period by 344 ps.
+    pair_edge_ps = apb_start_ps + ((now_ps() - apb_start_ps) / 20000 + 2) * 20000;
+    for (int pair = 0; pair < 30; pair++) begin
+      #(ps_to_ns(pair_edge_ps - 1000 - now_ps()));
+      apb_read(REG_ID, rdata);
+      register_cycles = apb_access_cycles;
+      #(ps_to_ns(pair_edge_ps + 21 * 20000 - 1000 - now_ps()));
+      apb_read(16'(REG_BSEL_COEF + 4 * (pair % BAND_TAPS)), rdata);
+      if (apb_access_cycles <= register_cycles) begin
+        fail($sformatf("band-select tap read of %0d APB cycles, a register read at the same phase %0d",
+                       apb_access_cycles, register_cycles));
+      end
+      pair_edge_ps += 41 * 20000;
+    end
 
     // BSEL_COEF beyond the taps, PFB_COEF_DATA while the filter bank runs
     for (int tap = BAND_TAPS; tap < 128; tap += 7) begin
@@ -2273,6 +2401,7 @@ module aisrx_tb;
     period_ps = 2 * half_ps;
     random_state = 64'h9E3779B97F4A7C15 ^ (64'(seed) * 64'hBF58476D1CE4E5B9);
     void'(random32());
+    ready_state ^= random_state;
     apb_start_ps = longint'(random_range(1000, 19000));
     for (int lane = 0; lane < 4; lane++) begin
       lane_start_ps[lane] = longint'(random_range(500, int'(period_ps) - 1));
@@ -2280,6 +2409,10 @@ module aisrx_tb;
     set_watchdog(100);
     $display("run %s, seed %0d, core period %0d ps", test_name, seed, period_ps);
     clocks_ready = 1'b1;
+    #0.1;
+    core_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    lane_rst_n = '0;
 
     case (test_name)
       "workload": test_workload();

@@ -269,9 +269,15 @@ KIND_BAD_CRC = 3
 KIND_ABORT = 4
 ABORT_CONTEXT = 9
 
+# Weak frames under noise and a frequency offset (context, noise, seed, offset in Hz). Their
+# decisions lie close to the slicer, so an error of a few angle LSBs in the demodulator loses them.
+NOISY_PAYLOAD = [0x13]
+NOISY_AMPLITUDE = 4000
+NOISY_FRAMES = ((3, 600, 5, 900.0), (12, 900, 19, -1500.0))
 
-def inject_samples(payload, fcs=None, seed=1, timing=0.0):
-    options = dict(lead=8, trail=8, training=8, ramp=4, tail=4, timing=timing, seed=seed)
+
+def inject_samples(payload, fcs=None, seed=1, timing=0.0, **signal):
+    options = dict(lead=8, trail=8, training=8, ramp=4, tail=4, timing=timing, seed=seed, **signal)
     if fcs is not None:
         options["fcs"] = fcs
     value_i, value_q = ais_signal.message(payload, **options)
@@ -285,8 +291,8 @@ def items_of(context, samples):
 def inject():
     """Entries of kind, context, sample count, packet word count, samples, expected packet (slot and
     phase left zero). Every context gets one frame; the position report in context 5 is stalled after
-    word 5 and a second frame there is dropped; context 2 then gets a frame with a bad CRC and
-    context 9 one that ends in an abort."""
+    word 5 and a second frame there is dropped; context 2 then gets a frame with a bad CRC, context 9
+    one that ends in an abort, and two more contexts a weak, noisy frame."""
     entries = []
     for context in range(INJECT_CONTEXTS):
         payload = ais_signal.position_report() if context == STALLED_CONTEXT else [0x10 + context]
@@ -318,6 +324,16 @@ def inject():
     store = chain.receive(items_of(ABORT_CONTEXT, aborted))
     assert not store.packets and store.counts['abort'] == 1 and store.counts['crc_error'] == 0
     entries.append((KIND_ABORT, ABORT_CONTEXT, aborted, []))
+
+    for context, noise, seed, offset in NOISY_FRAMES:
+        samples = inject_samples(NOISY_PAYLOAD, seed=seed, amplitude=NOISY_AMPLITUDE, noise=noise,
+                                 freq_offset=offset)
+        store = chain.receive(items_of(context, samples))
+        assert len(store.packets) == 1, (context, store.counts)
+        assert store.counts['crc_error'] == 0 and store.counts['abort'] == 0, (context, store.counts)
+        packet = store.packets[0]
+        assert packet[2:] == msg_buf.pack_bytes(ais_signal.with_fcs(NOISY_PAYLOAD)), context
+        entries.append((KIND_NORMAL, context, samples, packet))
 
     words = [len(entries)]
     for kind, context, samples, packet in entries:
