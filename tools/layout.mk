@@ -2,6 +2,7 @@
 
 # Tree builder: skew bounded below the tightest clock target (lanes, 0.5 ns) with room for
 # routing, and clock pin slew aimed at 0.2 ns at the slow corner, which keeps it under 0.15 ns
-# at the typical one
-export LAYOUT_CTS_OPTIONS := -max_skew 0.3 -max_slew 0.2
-
+# at the typical one. Clock gates are copied where their registers lie far apart, so that each
+# copy drives a small local tree. Without copies the large gates (filter-bank MAC, FFT kernel,
+# halfbands) put up to 2.3 ns of tree behind the gate, and all of core_clk was balanced to that.
+export LAYOUT_CTS_OPTIONS := -max_skew 0.3 -max_slew 0.2 -clone_clock_gates
