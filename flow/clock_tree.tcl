@@ -1,86 +1,111 @@
-# Before the clock tree: the core_clk trunk from the south pin to the die centre, and the nets
-# that the tree builder works on
+# Before the clock tree: the core_clk trunk from the south pin to the die centre
 
 source [file join [file dirname [info script]] outline.tcl]
 set plan [outline::compute]
+global block dbu driver_master distribution_nets distribution_cells
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# Trunk: north from the pin up the front end's east side, then east along the middle of the
-# spine to the die centre, with a clkbuf_16 at the corner, the end and every 1,100 um between.
-# A clkbuf_16 takes about 0.3 ns at the slow corner, loaded or not, so few long segments keep
-# the insertion delay down. Its cells and nets are dont_touch, so the tree builder and the
-# repairs take its end as the root of core_clk.
-set trunk_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
-set trunk_step 1100.0
+# The trunk is built from clkinv_16 rather than clkbuf_16. An inverter stage takes about 0.3 ns
+# at the slow corner on 770 um of wire, a buffer stage 0.45 ns. The trunk and root are four
+# inverters, so the root net carries the true clock.
+set driver_master [$db findMaster sky130_fd_sc_hd__clkinv_16]
+set distribution_nets {}
+set distribution_cells {}
+
+proc add_driver {name x y input_net} {
+    global block dbu driver_master distribution_nets distribution_cells
+    set cell [odb::dbInst_create $block $driver_master $name]
+    [$cell findITerm A] connect $input_net
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$cell findITerm Y] connect $net
+    set width [$driver_master getWidth]
+    set height [$driver_master getHeight]
+    $cell setLocation [expr {round($x * $dbu) - $width / 2}] [expr {round($y * $dbu) - $height / 2}]
+    $cell setPlacementStatus PLACED
+    lappend distribution_cells $name
+    lappend distribution_nets $net
+    return $net
+}
+
+# Root in the column gap nearest the die centre, on the middle of the spine
+lassign [dict get $plan core] core_x1 core_y1
+lassign [dict get $plan die] die_x1 die_y1 die_x2
+set sram_width [lindex [dict get $plan sram] 0]
+lassign [dict get $plan channels spine] spine_bottom spine_top
+set north_x [lindex [lindex [dict get $plan rows] 0] 3]
+set die_centre_x [expr {($die_x1 + $die_x2) / 2.0}]
+set centre_x ""
+for {set index 1} {$index < 4} {incr index} {
+    set gap_x [expr {$north_x + $index * $sram_width + ($index - 0.5) * $outline::column_gap}]
+    if {$centre_x eq "" || abs($gap_x - $die_centre_x) < abs($centre_x - $die_centre_x)} {
+        set centre_x $gap_x
+    }
+}
+set centre_y [expr {($spine_bottom + $spine_top) / 2.0}]
+
+# Trunk: from the pin north along the front end's east side to the spine, then east to the
+# centre, three inverters on equal segments
 set port [$block findBTerm core_clk]
 set root_net [$port getNet]
 set pin_box [$port getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-lassign [dict get $plan core] core_x1 core_y1 core_x2 core_y2
-lassign [dict get $plan die] die_x1 die_y1 die_x2 die_y2
-lassign [dict get $plan channels spine] spine_bottom spine_top
-set start [list $pin_x $core_y1]
-set corner [list $pin_x [expr {($spine_bottom + $spine_top) / 2.0}]]
-set end [list [expr {($die_x1 + $die_x2) / 2.0}] [lindex $corner 1]]
-
-set points {}
-foreach {from to} [list $start $corner $corner $end] {
-    lassign $from x1 y1
-    lassign $to x2 y2
-    set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
-    set steps [expr {max(1, int(ceil($length / $trunk_step)))}]
-    for {set step 1} {$step <= $steps} {incr step} {
-        lappend points [list [expr {$x1 + ($x2 - $x1) * $step / $steps}] [expr {$y1 + ($y2 - $y1) * $step / $steps}]]
-    }
-}
+set start_y [expr {$core_y1 + 2.0}]
+set rise [expr {$centre_y - $start_y}]
+set run [expr {$centre_x - $pin_x}]
+set length [expr {$rise + $run}]
 
 set loads [lmap iterm [$root_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else { continue } }]
-set tree_net [odb::dbNet_create $block core_clk_tree]
-$tree_net setSigType CLOCK
 foreach iterm $loads {
     $iterm disconnect
-    $iterm connect $tree_net
 }
-set driver_net $root_net
-set trunk_cells {}
-set index 0
-foreach point $points {
-    lassign $point x y
-    set name core_clk_trunk_$index
-    set buffer [odb::dbInst_create $block $trunk_master $name]
-    [$buffer findITerm A] connect $driver_net
-    if {$index == [llength $points] - 1} {
-        set driver_net $tree_net
+
+set net $root_net
+for {set index 0} {$index < 3} {incr index} {
+    set along [expr {$length * $index / 3.0}]
+    if {$along <= $rise} {
+        set point [list $pin_x [expr {$start_y + $along}]]
     } else {
-        set driver_net [odb::dbNet_create $block ${name}_net]
-        $driver_net setSigType CLOCK
+        set point [list [expr {$pin_x + $along - $rise}] $centre_y]
     }
-    [$buffer findITerm X] connect $driver_net
-    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $buffer setPlacementStatus PLACED
-    lappend trunk_cells $name
-    incr index
+    set net [add_driver core_clk_trunk_$index {*}$point $net]
 }
+
+# Root: the fourth inverter, whose net the tree builder grows the tree from
+set root_net [add_driver core_clk_root $centre_x $centre_y $net]
+foreach iterm $loads {
+    $iterm connect $root_net
+}
+set distribution_nets [lrange $distribution_nets 0 end-1]
+
 global_connect
 detailed_placement
-foreach name $trunk_cells {
+foreach name $distribution_cells {
     set_dont_touch [get_cells $name]
-    if {$name ne [lindex $trunk_cells end]} {
-        set_dont_touch [get_nets ${name}_net]
-    }
 }
-utl::info FLW 906 [format "core_clk trunk: %d clkbuf_16 from (%.0f, %.0f) to (%.0f, %.0f) um" \
-    [llength $trunk_cells] {*}$start {*}$end]
+set_dont_touch [get_nets core_clk]
+foreach net $distribution_nets {
+    set_dont_touch [get_nets [$net getName]]
+}
 
-# The builder starts every tree at its clock pin and takes in the clock gates, balancing their
-# branches against the rest. The dont_touch trunk stays as it is, so core_clk's tree hangs from
-# its end. The stage passes these options to the builder, with those of the layout tool.
+# Trunk wires at double spacing on met3 and met4, the clock layers. The width stays single,
+# since each stage is limited by the load it drives rather than by wire resistance.
+create_ndr -name clock_trunk -spacing {met3:met4 *2}
+foreach net $distribution_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+utl::info FLW 906 [format "core_clk trunk: %d clkinv_16 from (%.0f, %.0f) to (%.0f, %.0f) um" \
+    [llength $distribution_cells] $pin_x $start_y $centre_x $centre_y]
+
+# The builder starts every tree at its clock pin and takes in the clock gates. The dont_touch
+# trunk stays as it is, so core_clk's tree hangs from the root. Inverters are allowed in the
+# tree, since the upper levels drive long wires, where an inverter pair beats a buffer.
 set ::env(CTS_ARGS) [concat \
-    -buf_list {{sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}} \
+    -buf_list {{sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}} \
     -root_buf sky130_fd_sc_hd__clkbuf_16 \
-    -sink_clustering_enable -repair_clock_nets \
     [expr {[info exists ::env(LAYOUT_CTS_OPTIONS)] ? $::env(LAYOUT_CTS_OPTIONS) : ""}]]

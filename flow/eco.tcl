@@ -36,8 +36,12 @@ set missed [expr {[worst_slack -max] < 0 || [worst_slack -min] < 0}]
 set limits [llength [split [string trim [exec cat $::env(REPORTS_DIR)/5_4_eco_before_drv.rpt]] \n]]
 if {$missed || $limits > 1} {
     remove_fillers
-    source $::env(ECO_REPAIR_TCL)
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    source $::env(ECO_REPAIR_TCL)
+
+    # The router's antenna diodes may abut a tie cell. A diode has no poly, so npc.2 does not
+    # apply to it, and from here on only overlaps are checked.
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
     filler_placement $::env(FILL_CELLS)
     check_placement
     global_connect

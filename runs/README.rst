@@ -27,3 +27,23 @@ run are in this folder.
      - not routed
      - 109,052 cells, 54.8%
      - placement-first.rst
+   * - first routing, ``BAND_TAPS`` = 28
+     - 5a361db
+     - GDS
+     - -0.908
+     - -86.3
+     - +0.103 (ff)
+     - 11% of the die over capacity
+     - 0
+     - 88,790 cells, 58.6% routed
+     - layout-closure.rst
+   * - closure run 3, pipelined filter bank and FFT
+     - not committed
+     - GDS
+     - -0.040
+     - -0.079
+     - +0.070 (ff)
+     - 6% of the die over capacity
+     - 0
+     - 94,094 cells, 53.2% placed, 57.0% routed
+     - layout-closure.rst

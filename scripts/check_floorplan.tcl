@@ -74,8 +74,13 @@ foreach {name expected} {MIN_ROUTING_LAYER met1 MAX_ROUTING_LAYER met4} {
         pass "flow settings: $name = $expected"
     }
 }
+set keepout [list [expr {round($die_x1 * $dbu)}] [expr {round($die_y1 * $dbu)}] \
+    [expr {round(($die_x1 + $keepout_size) * $dbu)}] [expr {round(($die_y1 + $keepout_size) * $dbu)}]]
+lassign $keepout kx1 ky1 kx2 ky2
 set signal_on_met5 0
 set power_on_met5 0
+set routed_nets 0
+set wires_in_keepout {}
 foreach net [$block getNets] {
     set supply [expr {[$net getSigType] in {POWER GROUND}}]
     foreach swire [$net getSWires] {
@@ -87,9 +92,19 @@ foreach net [$block getNets] {
     }
     set wire [$net getWire]
     if {!$supply && $wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {![$shape isVia] && [[$shape getTechLayer] getName] eq "met5"} {
+        incr routed_nets
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$opcode != $odb::dbWireDecoder_ITERM && $opcode != $odb::dbWireDecoder_BTERM
+                && $opcode != $odb::dbWireDecoder_RULE && [[$decoder getLayer] getName] eq "met5"} {
                 incr signal_on_met5
+            }
+            if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+                lassign [$decoder getPoint] x y
+                if {$x > $kx1 && $x < $kx2 && $y > $ky1 && $y < $ky2} {
+                    lappend wires_in_keepout [$net getName]
+                }
             }
         }
     }
@@ -113,10 +128,8 @@ if {$signal_on_met5} {
     pass "routing layers: met5 carries only supply ($power_on_met5 shapes)"
 }
 
-# Keep-out: placement blockage, a routing blockage on every routing layer, no cell and no row
-set keepout [list [expr {round($die_x1 * $dbu)}] [expr {round($die_y1 * $dbu)}] \
-    [expr {round(($die_x1 + $keepout_size) * $dbu)}] [expr {round(($die_y1 + $keepout_size) * $dbu)}]]
-lassign $keepout kx1 ky1 kx2 ky2
+# Keep-out: placement blockage, a routing blockage on every routing layer (before routing) or
+# no signal wire in it (after), no cell and no row
 proc covers {box x1 y1 x2 y2} {
     expr {[$box xMin] <= $x1 && [$box yMin] <= $y1 && [$box xMax] >= $x2 && [$box yMax] >= $y2}
 }
@@ -141,13 +154,24 @@ foreach obstruction [$block getObstructions] {
         lappend blocked_layers [[$box getTechLayer] getName]
     }
 }
-foreach layer [$tech getLayers] {
-    if {[$layer getRoutingLevel] > 0 && [$layer getName] ni $blocked_layers} {
-        fail "keep-out: no routing blockage on [$layer getName]"
+# The routed DEF keeps no routing blockages, so there the wires themselves are checked. Corners
+# of straight wires suffice, since the keep-out sits in the die corner.
+if {$routed_nets} {
+    set wires_in_keepout [lsort -unique $wires_in_keepout]
+    if {[llength $wires_in_keepout]} {
+        fail "keep-out: [llength $wires_in_keepout] signal nets are routed in it, such as [lindex $wires_in_keepout 0]"
+    } else {
+        pass "keep-out: no signal wire among $routed_nets routed nets enters it"
     }
-}
-if {"li1" ni $blocked_layers} {
-    fail "keep-out: no routing blockage on li1"
+} else {
+    foreach layer [$tech getLayers] {
+        if {[$layer getRoutingLevel] > 0 && [$layer getName] ni $blocked_layers} {
+            fail "keep-out: no routing blockage on [$layer getName]"
+        }
+    }
+    if {"li1" ni $blocked_layers} {
+        fail "keep-out: no routing blockage on li1"
+    }
 }
 set inside {}
 foreach inst [$block getInsts] {
@@ -468,6 +492,9 @@ if {$stitched != $scan} {
 # one flop at most, and none starts or ends on a synchronizer's first stage.
 set chain_clocks [list {*}[lrepeat 16 core_clk] lane_clk0 lane_clk1 lane_clk2 lane_clk3 apb_clk]
 set first_stage {(^|[./])meta(_n)?(\[[0-9]+\])?(\$.*)?$}
+proc inverter_like {inst} {
+    regexp {__(inv|clkinv|clkinvlp|bufinv)_[0-9]+$} [[$inst getMaster] getName]
+}
 proc buffer_like {inst} {
     regexp {__(buf|clkbuf|bufbuf|dlygate[a-z0-9]*|dlymetal[a-z0-9]*|clkdlybuf[a-z0-9]*)_[0-9]+$} [[$inst getMaster] getName]
 }
@@ -489,16 +516,13 @@ proc clock_port {inst} {
         }
         if {[string match "*__sdlclkp_*" [[$driver getMaster] getName]]} {
             set net [[$driver findITerm CLK] getNet]
-        } elseif {[buffer_like $driver]} {
+        } elseif {[buffer_like $driver] || [inverter_like $driver]} {
             set net [[$driver findITerm A] getNet]
         } else {
             return ""
         }
     }
     return ""
-}
-proc inverter_like {inst} {
-    regexp {__(inv|clkinv|clkinvlp|bufinv)_[0-9]+$} [[$inst getMaster] getName]
 }
 # Scan data pins and scan_out ports that a net reaches through buffers and pairs of inverters;
 # one reached through an odd count of inverters counts as a break
@@ -507,6 +531,9 @@ proc scan_loads {net} {
     set pending [list $net 0]
     while {[llength $pending]} {
         set pending [lassign $pending net inverted]
+        if {$net eq "NULL"} {
+            continue
+        }
         foreach bterm [$net getBTerms] {
             if {[string match "scan_out*" [$bterm getName]]} {
                 lappend found [expr {$inverted ? "inverted" : [$bterm getName]}]
@@ -575,7 +602,13 @@ if {$scan && $stitched == $scan} {
             }
             set last $next
             incr length
-            set net [[$next findITerm Q] getNet]
+            set output [$next findITerm Q]
+            if {$output eq "NULL"} {
+                fail "scan: chain $index reaches [$next getName], which has no Q output"
+                incr chain_faults
+                break
+            }
+            set net [$output getNet]
         }
         if {$ended && $last ne "" && [regexp $first_stage [$last getName]]} {
             fail "scan: chain $index ends on the synchronizer stage [$last getName]"

@@ -4,7 +4,7 @@ Band-select decimator (bsel)
 The band-select stage low-pass filters the complex mixer output and decimates it by 16, from
 409.6 MS/s to 25.6 MS/s. It takes one vector of four complex samples per valid and gives one
 complex sample for every fourth vector. The filter has ``BAND_TAPS`` programmable taps (written
-T below), set in the RTL package to 64 and supported from 28 to 72 in steps of 4. Every output
+T below), set in the RTL package to 28 and supported from 28 to 72 in steps of 4. Every output
 needs T products per rail, and we spread them over the four vectors of its block, so the stage
 holds T/4 multipliers per rail (16 at 64 taps) whatever the tap count.
 

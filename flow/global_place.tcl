@@ -1,0 +1,5 @@
+# After global placement: SRAM read-data registers beside their macros, then the scan chains,
+# which are stitched by location
+
+source [file join [file dirname [info script]] read_registers.tcl]
+source [file join [file dirname [info script]] scan_stitch.tcl]

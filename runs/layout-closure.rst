@@ -1,0 +1,180 @@
+Closing the first routed layout
+===============================
+
+The first routing of the full design (``BAND_TAPS`` = 28, 88,790 cells) was clean of DRC and
+antenna faults but missed the clock targets, recovery and the electrical limits, and global
+routing had 12% of the die over detailed-routing capacity. The runs below changed the clock
+tree, the core reset tree, the SRAM read-data registers and the repairs, one cause at a time.
+The RTL was pipelined in the filter bank and FFT between the baseline and run 1, so from run 1
+on the netlist holds 94,094 cells and the outline grew to 3,166 x 2,111 um (6.68 mm2).
+
+All runs used 8 threads. Clock figures come from the flow's clock report (every register and
+SRAM clock pin, arrival midway between early and late). Setup and hold figures are the flow's
+own, on extracted wires after the ECO step, unless marked as sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Stage reached
+     - core_clk at ss: insertion, skew (ns)
+     - WNS / TNS at ss (ns)
+     - Hold WNS ss / ff (ns)
+     - Global route
+     - DRC
+   * - baseline
+     - first routing
+     - GDS
+     - 6.317, 1.051
+     - -0.908 / -86.3 (sign-off -1.23 on 381 ends)
+     - 0.423 / 0.103
+     - 11% of the die over capacity, up to 144%
+     - 0
+   * - 1
+     - inverter trunk, reset tree, read-data registers held in 12 um strips at the SRAM faces
+     - global route failed
+     - 4.362, 0.363 (before routing)
+     - not routed
+     - not routed
+     - GRT-0116, 642 nets across the west mouth of channel A
+     - not routed
+   * - 2
+     - run 1 without the strips
+     - GDS
+     - 4.679, 0.443
+     - -0.720 / -71.8
+     - 0.434 / 0.096
+     - 5% over, up to 169%
+     - 0
+   * - 3
+     - clock gates copied near their registers, read-data registers beside their dout0 pins,
+       reset tree on reset pins only, scan_in delay cells
+     - GDS
+     - 4.442, 0.577
+     - -0.040 / -0.079 (sign-off +0.048)
+     - 0.470 / 0.070 (sign-off +0.087)
+     - 6% over, up to 164%
+     - 0
+   * - 4
+     - slew and capacitance margins in the repairs before routing, repeaters on long reset
+       branches
+     - GDS
+     - 4.765, 0.704
+     - -0.002 / -0.002
+     - 0.532 / 0.084
+     - 5% over, up to 169%
+     - 0
+   * - 5
+     - run 4 with two ``clkinv_16`` in parallel at each trunk stage
+     - clock tree stopped
+     - not measured
+     - not routed
+     - not routed
+     - not routed
+     - not routed
+   * - 6
+     - run 3 with slew and capacitance margins in the repair on global routes, and a repair
+       after the antenna repair
+     - detailed route
+     - not measured
+     - -2.263 / -62.9
+     - 0.431 / 0.075
+     - 5% over, up to 174%
+     - 0
+   * - 7
+     - run 3 with a plain repair after the antenna repair
+     - GDS
+     - 4.412, 0.540
+     - +0.023 / 0
+     - 0.513 / 0.108
+     - 5% over, up to 171%
+     - 0
+
+Causes and fixes
+----------------
+
+The old trunk was three ``clkbuf_16`` plus a port buffer that the tree builder added, and it
+reached the die centre at 1.98 ns. The builder then needed 14 to 18 levels, because every large
+clock gate (the filter-bank MAC with 845 registers, the FFT kernel with 544) sat early in the
+tree with up to 2.3 ns of its own tree behind it, and the rest was balanced to that::
+
+    clkbuf_4_5__f_u_fft256_u_kernel__0153_/X   0.632 pF  0.945 ns slew  0.784 ns
+    network latency u_fft256.u_kernel.x_re[10]$_DFF_P_/CLK   6.633 (late, derated)
+
+The trunk is now four ``clkinv_16`` stages on double-spaced met3 and met4, and reaches the root
+at 1.36 ns. A stage takes 0.26 to 0.33 ns, where a ``clkbuf_16`` took 0.33 to 0.48 ns on
+similar wire. The builder may use inverters in the upper levels and copies clock gates where their
+registers lie far apart (812 copies), which took the tree at placement from 4.94-5.21 ns to
+3.70-4.01 ns on the same placement. We also tried a fixed H of 12 taps (one quarter and one
+half arm per channel) with the builder working below each tap. The builder does not balance
+taps against each other, and the gated branches came out 2.2 ns later than the rest, so the H
+was dropped.
+
+Routing adds 0.4 to 0.7 ns of skew to a tree that leaves placement at 0.2 to 0.3 ns, since
+leaf nets near the crowded column gaps come out longer than the estimate (a 0.33 pF leaf net
+in run 4). Run 3 met both targets (4.44 ns and 0.58 ns), run 4 missed both on another
+placement of the same design.
+
+Repair had strung the core reset into chains of about 20 buffers. The tree is now built by
+location after the placement repair, with four branches a level and up to 32 reset pins at a
+leaf, and is kept from later repairs. Recovery went from -0.107 ns to +2.68 ns (run 2, flow
+report). The first version also carried the D pin of the APB side's reset synchronizer, whose
+crossing budget is 5 ns, and missed it by 0.76 ns, so only reset and set pins hang on the tree
+now. Its upper branches span most of the die, and about 15 of its pins are over the slew limit
+at ss after routing. Repeaters every 400 um on those branches (run 4) left one of them over,
+but they moved the placement, so they are not in the final scripts.
+
+Holding the read-data registers in a strip 12 um deep along each SRAM face crowded the pin
+access at the face and the mouths of channel A, and global routing failed with overflow. The
+router counted 642 nets that had to leave the box from (993.6, 6.9) to (1662.9, 538.2) um,
+around ``u_coef0`` and ``u_coef2``, against 546 tracks across its edge, and the worst spot
+reached 176% of capacity at the first column gap above the spine.
+
+Each register is now moved after global placement to one row outside its own ``dout0`` pin,
+and legalized there, which spreads them along the face. Global routing then passed with 6% of
+the die over capacity, against 11% at the baseline.
+
+The slew misses that are left sit on nets that the antenna repair split after the last repair
+before routing, on the reset tree's upper branches and on a few SRAM address nets. Margins of
+30% on slew and 20% on capacitance in the repairs before routing (run 4) moved the placement,
+and the clock tree came out 0.3 ns later. The same margins on the global routes alone, with a
+repair after the antenna repair (run 6), added 906 buffers in the channels and lost 2.2 ns of
+setup at ss. Two inverters in parallel at each trunk stage (run 5) put two drivers on each
+trunk net, and the tree builder had not finished after 6 minutes, against under one minute
+otherwise. The ECO repair on routed wires undid each of its rounds in runs 3 and 4, since each
+lost setup slack or broke more limits than it mended (31 pins over at the start of run 3's
+round, 53 after it).
+
+A plain repair after the antenna repair (run 7) fixed most of those nets, and the ECO step then
+kept one of its rounds. Sign-off on run 7 showed 89, 17 and 3 slew pins at ss, tt and
+ff, no capacitance pin, core_clk at 4.455 ns and 0.489 ns, but setup at ss failed by 0.180 ns on
+12 endpoints (``u_pfb.u_mac.tap_coef[2][7]`` to ``nibble_q[2][1][14]``), where the flow's own
+extraction read +0.023 ns. We kept run 3, which meets every timing check.
+
+Run 3 is the layout in the build folder. The flow is repeatable: built again from the same
+scripts, it gave the same clock report and the same slack to the picosecond. Sign-off on it
+(``signoff run --only slack,electrical,clocks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figures
+   * - slack
+     - pass, 42 of 42
+     - setup +0.048 ns (func, ss), hold +0.087 ns (ff), recovery met
+   * - clocks
+     - pass, 40 of 40
+     - core_clk latency 4.466 ns, skew 0.560 ns, port skew 0.258 ns, clock-pin slew 143 ps at tt
+   * - electrical
+     - fail, 11 of 19
+     - 100 slew pins over at ss (worst 3.49 ns, ``antbuf35341/A``), 46 at tt, 20 at ff;
+       2 capacitance pins at ss (``rebuffer4396/Y`` 584 fF against 361 fF)
+
+No SRAM ``dout0`` pin is over its 27.6 fF limit any more (``u_fftbuf`` ``dout0[19]`` was 41 fF),
+and the scan_in hold miss of 25 ps is gone.
+
+Not checked here: the whole sign-off, DRC and LVS of the GDS, IR drop, and the scan_en tree,
+which repair has turned into inverter pairs and which the flow does not rebuild or protect.
