@@ -113,6 +113,116 @@ Every flip-flop is a scan flip-flop, swapped in after the floorplan and stitched
 no lockup latches are needed. No chain ends on a synchronizer's first stage. Clock gates are the
 kit's scan clock-gate cell, whose test enable is ``scan_en``.
 
+Floorplan
+---------
+
+The 14 SRAMs take about 4.0 mm2 (683.1 x 416.5 um each), so the floorplan is built around
+them. They stand in four rows of facing pairs at the north and south edges, and every macro is
+used through port 0 alone, whose data pins lie on its south face in R0 and its north face in MX.
+Each row therefore faces a logic channel with the port that it uses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row or channel, south to north
+     - Contents
+     - Height or orientation
+   * - Y2
+     - ``u_coef2``, ``u_coef3``, ``u_msgbuf``
+     - MX, flush with the core's south edge
+   * - channel A
+     - FFT engine, message store and stream master
+     - 114.5 um
+   * - X2
+     - ``u_coef0``, ``u_coef1``, ``u_fftbuf``
+     - R0
+   * - spine
+     - halfbands, register file, APB slave, timebase
+     - 163.1 um
+   * - Y1
+     - ``u_hist4`` to ``u_hist7``
+     - MX
+   * - channel B
+     - filter-bank engine, demodulator, HDLC
+     - 156.1 um
+   * - X1
+     - ``u_hist0`` to ``u_hist3``
+     - R0, flush with the core's north edge
+
+The west strip and the region between the PLL keep-out and the south rows hold the front end:
+ingress, correction, mixer and band-select. The north rows start at x = 268.3 um and the south
+rows at x = 991.4 um, with 40 um column gaps and a 40 um margin to the east edge for the stream
+and APB pins. The 350 x 350 um keep-out at the south-west corner carries placement and routing
+blockages on every layer. The ingress sits in a fence just north of it, beside the lane pins.
+
+The die follows the synthesized netlist. The outline script reads the cell area with the slow
+Liberty, counts every flip-flop as its scan equivalent, adds 8% for repair and takes taps as
+1.8% of the rows. It then finds the smallest outline at 1.5:1 whose placement rows hold that at
+55%. The rows are the core less the SRAMs, their column gaps and east margin, 20 um halos where a
+macro borders the front end, and the keep-out. At ``BAND_TAPS`` = 28 (0.963 mm2 of cells, 0.121
+mm2 more for scan) this gives 3,166.2 x 2,110.7 um (6.68 mm2, within the 7.0 mm2 limit), with
+2.257 mm2 of rows filled to 53.2% after placement and 57.0% after routing. Soft blockages over
+the column gaps and the east margins keep the placer from filling the channel mouths. Signals
+route on met1 to met4 and met5 carries only power.
+
+Each SRAM's read data leaves the macro after the falling edge and goes straight into a register
+in ``sram_512x32``. The flow places each of those registers one row outside its ``dout0`` pin,
+so every read net stays below the macro's 27.6 fF limit and the half cycle is spent on the
+macro, not on wire.
+
+Lane pins
+~~~~~~~~~
+
+The lanes enter on the west edge on met3, just north of the keep-out, lane 0 southmost, at a
+pitch of 4.08 um. Each lane's clock and reset sit in the middle of its group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - y span (um)
+     - Order, south to north
+   * - 0
+     - 360.06 to 417.18
+     - ``lane0_data[0]`` to ``[5]``, ``lane_rst_n0``, ``lane_clk0``, ``lane0_data[6]`` to ``[11]``, ``lane0_flag``
+   * - 1
+     - 440.98 to 498.10
+     - the same for lane 1
+   * - 2
+     - 521.90 to 579.02
+     - the same for lane 2
+   * - 3
+     - 602.82 to 659.94
+     - the same for lane 3
+
+The scan ports follow above the lanes on the west edge. ``core_clk`` and ``core_rst_n`` enter on
+the south edge just east of the keep-out (x = 370.1 and 375.1 um). The stream pins are on the
+east edge beside channel A and the APB pins beside the spine, with ``apb_clk`` among them.
+
+Clock trees
+-----------
+
+``core_clk`` runs from its south pin on a trunk of four ``clkinv_16`` stages, about 770 um apart,
+north to the middle of the spine and then east to the centre column gap, where the last stage is
+the root of one balanced tree over all 17,389 sinks, the 14 SRAM clock pins included. The trunk
+nets have double spacing on met3 and met4 and are kept from repairs. Clock gates are copied near
+their registers where those lie far apart, so no gate puts a deep tree behind itself. The lane
+trees stay inside the ingress fence and the APB tree at the east edge. The core reset gets a
+located buffer tree of its own after placement repair, also kept from later repairs.
+
+The insertion and skew of each tree are given in the README with the run that measured them.
+
+Ingress latency
+---------------
+
+The ingress section gives the count edge by edge. From the lane edge that writes the last lane's
+flagged word, two core edges take the write pointer through the synchronizer, the third loads
+the head register, the fourth sees the second word behind every head, and the fifth pops all
+four heads into the aligned vector. The latency is 5 core edges, or 6 when the pointer change
+falls inside the first stage's setup window or the lane drifts late across a core edge just
+after its flag. The limit is 8. Because every FIFO starts at a flagged word after a clear, the
+latency after every reset differs only by that one edge.
+
 Units
 -----
 

@@ -95,8 +95,8 @@ The CORDIC has 13 register stages, each behind its own clock gate enabled by the
 Its registers hold only the bits that can change. Because every step adds or subtracts T[n], the
 low bits of z are the same for every sample until the first T[n] with a lower set bit, so z is
 stored without its 15, 14, 3 and then 1 fixed low bits (start, after the first step, after the
-second, and after each later step), and those bits are restored as constants. x starts as |I|
-(at most 2^15) and each step adds |y| >> n to it, so even for any 19-bit y the start register and
+second, and after each later step), and those bits are restored as constants. x starts as abs(I)
+(at most 2^15) and each step adds abs(y) >> n to it, so even for any 19-bit y the start register and
 the first two steps hold x in 16, 17 and 18 bits unsigned. The arithmetic above is unchanged.
 The context pipeline has six more stages (A to G), and the output is registered, so out_valid
 follows the sample's in_valid by 20 cycles (21 or more for an injected sample). Stage A reads and

@@ -56,7 +56,7 @@ Output m is formed when input 2m+1 arrives (the second, fourth ... input):
     y[m] = sat16(acc >> 16)
 
 The shift is arithmetic, so the 2^15 rounds half up, and sat16 clamps to -32768 and 32767. The
-sum fits 33 bits (|acc| < 3.19e9). In hardware the pair x[2m+1-2k] + x[2m-21+2k] is formed first
+sum fits 33 bits (abs(acc) < 3.19e9). In hardware the pair x[2m+1-2k] + x[2m-21+2k] is formed first
 (17 bits), multiplied by h[2k] as two halves (the low 8 bits of the tap unsigned, the high 8
 bits signed) and recombined into a 33-bit product before the accumulator, which starts from
 2^15 + 32768 x[2m-10].

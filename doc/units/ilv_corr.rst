@@ -111,11 +111,11 @@ estimator from ``est_step``:
 * Offset, per input vector: acc = acc + floor(x 2^20 / 2^s) - floor(acc / 2^s). The upper half
   follows the lane mean of 16x with a time constant of 2^s vectors. The sum stays in range, so it
   needs no clamp.
-* Gain, per level vector: with m_k = |level_k| and M = m_0 + m_1 + m_2 + m_3,
+* Gain, per level vector: with m_k = abs(level_k) and M = m_0 + m_1 + m_2 + m_3,
   acc_k = clamp(acc_k - floor((4 m_k - M) 2^14 / 2^s)) to 0 to 2^32 - 1. A lane whose magnitude is
   above the four-lane mean loses gain. The errors sum to zero, so the mean gain stays at its reset
   value of 1.0 and only the lane ratios move.
-* Skew, per output vector: with gap_k = |y_k - y_(k-1)| (y_(-1) from the previous output vector),
+* Skew, per output vector: with gap_k = abs(y_k - y_(k-1)) (y_(-1) from the previous output vector),
   acc_k = clamp(acc_k + floor((gap_k - gap_(k+1 mod 4)) 2^16 / 2^s)) to the signed 32-bit range.
   A late lane widens the gap to its earlier neighbour and narrows the gap to its later one, so
   the difference of the two mean absolute gaps drives its estimate up. The errors sum to zero, so
