@@ -17,6 +17,7 @@ SIM_MODELS := tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/models/sky130_fd_
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 include tb/bench.mk
 include scripts/checks.mk
 
