@@ -7,7 +7,8 @@ set dbu [$block getDbUnitsPerMicron]
 
 namespace eval scan {
     variable roots {}
-    variable first_stage {(^|[./])meta(_n)?(\[[0-9]+\])?(\$.*)?$}
+    # Instance names escape their brackets (meta\[4\]), so the backslashes are optional here
+    variable first_stage {(^|[./])meta(_n)?(\\?\[[0-9]+\\?\])?(\$.*)?$}
 }
 
 # Chains by clock root, in the order that the constraints give scan_in and scan_out
@@ -210,8 +211,10 @@ proc scan::input_net {block name} {
     if {[llength $loads]} {
         error "scan_stitch: $name already drives [llength $loads] pins"
     }
-    set inner [odb::dbNet_create $block "${name}_buffered"]
-    port_buffer $block "${name}_buffer" $net $inner $bterm
+    # Brackets stay out of the new names, since parasitics do not map them back to a bus port
+    set base [string map {[ _ ] {}} $name]
+    set inner [odb::dbNet_create $block "${base}_buffered"]
+    port_buffer $block "${base}_buffer" $net $inner $bterm
     return $inner
 }
 
