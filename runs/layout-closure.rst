@@ -178,3 +178,107 @@ and the scan_in hold miss of 25 ps is gone.
 
 Not checked here: the whole sign-off, DRC and LVS of the GDS, IR drop, and the scan_en tree,
 which repair has turned into inverter pairs and which the flow does not rebuild or protect.
+
+Slew and load limits after routing
+----------------------------------
+
+Run 3 passed every timing check but left 100 pins over the 1.0 ns slew limit at ss (46 at tt,
+20 at ff) and two drivers over their capacitance limit. Nearly all of the nets behind them cross
+a row of SRAMs. The driver sits on one side of a macro and the load on the other, 430 to 800 um
+apart. No signal layer passes over the SRAMs, so the router takes these nets round through the
+40 um column gaps, which are the most crowded part of the die. Two examples from sign-off's
+extraction of run 3::
+
+    net4396                   rebuffer4396 (inv_4) at (1659, 960), antbuf35341/A at (1651, 508)
+                              wire 0.579 pF, 3.49 ns at the load
+    core_reset_tree_124_net   buf_8 at (603, 1536), 27 reset pins, 12 of them below u_hist4
+                              wire 0.381 pF, 1.76 ns at the far pins
+
+The repairs before routing time such nets on estimates, which see a path of about 450 um. In
+the ECO step, the repair on routed wires counted 93 pins over a limit, but the repair_design
+call inside it found only 7, and each of its rounds was undone because it lost setup slack
+(-0.164 ns after a round that brought the count down to 53). The antenna repair's repeaters
+(``antbuf*``) are only where its split happened to fall on such a net. The reset tree's leaves
+and upper branches cross the SRAMs for the same reason, since its bisection by location does
+not know about the macros. The SRAM address nets in the old list were the same kind of net.
+
+The fix is a pass in the ECO step, after the repair on routed wires (``tools/eco_repair.tcl``).
+It extracts and lists the nets over the limits. It sizes each driver up to the largest
+inverter or buffer of its kind, and where the driver is already the largest it puts a
+``buf_16`` halfway to loads that lie over 400 um away. Only the changed cells are legalized,
+with every other cell locked. The listed nets are then routed again with a bound on their
+length, which has the router take them first and keeps them from going far round. Nets are
+picked against 0.85 ns rather than 1.0, because sign-off's extraction reads these long detours
+up to a fifth slower than the flow's own (1.418 ns against 1.19 at ``core_reset_tree_253/A``).
+We kept the fix out of the placement, since run 4 showed that any change there moves the clock
+tree.
+
+All runs below start from the routed database of run 3 and redo only the ECO and finish steps.
+Sign-off figures come from ``signoff run --only slack,electrical,clocks`` on each run's DEF and
+GDS. The flow's WNS and TNS are its own, on extracted wires after the ECO step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Slew pins ss / tt / ff
+     - Capacitance pins
+     - Setup ss (flow WNS / TNS)
+     - Hold ss / ff
+     - core_clk latency, skew
+   * - 3
+     - as before
+     - 100 / 46 / 20
+     - 2
+     - +0.048 (-0.040 / -0.079)
+     - 0.475 / 0.087
+     - 4.466, 0.560
+   * - 8
+     - drivers sized up and nets routed again with a length bound, picked at 1.0 ns
+     - 21 / 1 / 0
+     - 0
+     - +0.049 (-0.036 / -0.072)
+     - 0.481 / 0.112
+     - 4.457, 0.511
+   * - 9
+     - run 8, picked at 0.85 ns, with repeaters behind the largest drivers (45 nets, 29
+       drivers sized up, 21 repeaters)
+     - 5 / 0 / 0
+     - 0
+     - +0.043 (-0.037 / -0.074)
+     - 0.454 / 0.113
+     - 4.460, 0.520
+   * - 10
+     - run 9 picked at 0.8 ns, any cell kind sized up, and a second pass
+     - 4 / 2 / 0
+     - 1
+     - +0.039 (-0.041 / -0.081)
+     - 0.461 / 0.114
+     - 4.459, 0.521
+
+Run 9 is the layout in ``build/flow_try`` and the scripts give it again: built twice, the ECO
+step wrote the same routed database. Every timing and clock check passes on it, and the
+electrical check fails on five pins at ss only::
+
+    rebuffer7764/A       1.368 ns    driven by u_msg_buf._1206_ (a32oi_1)
+    rebuffer6129/A       1.186 ns    driven by rebuffer13616 (clkinv_16), 688 um
+    rebuffer10075/A      1.088 ns    driven by rebuffer10074 (clkinv_16)
+    rebuffer27295/A      1.044 ns    driven by rebuffer6360 (clkinv_16)
+
+``u_msg_buf._1206_`` was not over the limit before the pass: its net was pushed round by the
+nets that were routed again in front of it, near the top edge of ``u_coef0``. The three
+``clkinv_16`` nets read under 0.85 ns in the flow. Run 10 took those, but its second pass
+pushed another ``u_msg_buf`` net (``_1259_``, 2.0 ns and 37 fF against 26.6) over in the same
+place, so we kept run 9.
+
+Two other tries were stopped. Routing the long nets on met3 and met4 only left the detailed
+router between 290 and 740 violations an iteration without converging. The first runs with
+repeaters stopped on the reset tree's dont_touch (ODB-0368) and on repeaters that the script
+had left locked and unlegalized (DRT-0073, no access point).
+
+What is left: the five pins above. A lasting cure is to keep long nets from crossing the SRAM
+rows before routing, with the reset tree bisected along the rows and channels and the repair at
+placement told about the detours, but that changes the placement and must be checked against
+the clock targets again. Not checked on these runs: the whole sign-off, DRC and LVS of the GDS,
+antenna rules at sign-off (the flow's check_antennas found none) and IR drop.

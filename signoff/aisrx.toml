@@ -28,3 +28,45 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops become scan flip-flops after the floorplan and the chains are stitched after global placement; the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit and word aligned, so the byte address bits of the APB address are ignored as the interface specification states"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.g_lane[*].u_fifo.wr_gray", "u_ingress.g_lane[*].u_fifo.rd_gray", "u_ingress.g_lane[*].u_fifo.lane_ack", "u_ingress.g_lane[*].u_fifo.lane_overflow", "u_ingress.u_deskew.flush", "u_apb_slave.req", "u_csr.ack"]
+reason = "Gray pointers of the lane FIFOs both ways, the flush handshake, the lane overflow level and the APB request and acknowledge levels, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress.g_lane[*].u_fifo.g_word[*].word_data"]
+to = ["u_ingress.g_lane[*].u_fifo.head_data", "u_ingress.g_lane[*].u_fifo.head_flag"]
+reason = "FIFO words are read into the head register only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.req_write", "u_apb_slave.req_addr", "u_apb_slave.req_wdata"]
+to = ["u_csr.access_write", "u_csr.access_addr", "u_csr.access_wdata"]
+reason = "the APB side holds address, data and direction while its request is high; the core takes them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.ack_rdata", "u_csr.ack_err"]
+to = ["u_apb_slave.prdata", "u_apb_slave.pslverr"]
+reason = "the core holds read data and error while its acknowledge is high; the APB side takes them only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "apb_rst_n", "lane_rst_n*"]
+to = ["u_core_rst.meta_n", "u_apb_rst.meta_n", "g_lane_rst[*].u_lane_rst.meta_n"]
+reason = "each reset pin enters its own domain's reset synchronizer, which asserts and releases on the clock"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_core_rst.sync_n", "u_apb_rst.sync_n", "u_ingress.core_up", "u_ingress.g_lane[*].u_fifo.lane_up"]
+reason = "a domain's reset state reaches the other side of a lane FIFO or of the APB handshake only through a synchronizer there"
