@@ -38,7 +38,7 @@ run are in this folder.
      - 88,790 cells, 58.6% routed
      - layout-closure.rst
    * - closure run 3, pipelined filter bank and FFT
-     - not committed
+     - 6976bf0
      - GDS
      - -0.040
      - -0.079
@@ -46,4 +46,24 @@ run are in this folder.
      - 6% of the die over capacity
      - 0
      - 94,094 cells, 53.2% placed, 57.0% routed
+     - layout-closure.rst
+   * - first whole sign-off, on closure run 3
+     - 6976bf0
+     - sign-off
+     - +0.048 (sign-off)
+     - 0
+     - +0.087 (ff, sign-off)
+     - none at global route
+     - 0 (router), DRC and LVS pass
+     - 94,094 cells
+     - signoff-first-full.rst
+   * - slew repair on routed nets (side build, run 9)
+     - 476aa17
+     - GDS
+     - +0.043 (sign-off)
+     - 0
+     - +0.113 (ff, sign-off)
+     - none at global route
+     - 0 (router)
+     - 94,094 cells
      - layout-closure.rst
