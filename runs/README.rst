@@ -67,3 +67,13 @@ run are in this folder.
      - 0 (router)
      - 94,094 cells
      - layout-closure.rst
+   * - whole sign-off of the current layout
+     - bb174bd
+     - sign-off
+     - -0.093 (sign-off)
+     - -0.14
+     - +0.115 (ff, sign-off)
+     - none at global route
+     - 2 (deck, ct.1_b), LVS passes
+     - 94,094 cells, 53.2% placed
+     - signoff-final.rst
