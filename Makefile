@@ -45,11 +45,15 @@ check-floorplan: place
 	$(FLOORPLAN_CHECK)
 
 # The routed layout against the constraints: unconstrained endpoints, unmatched constraints,
-# illegal macros, open supplies, unrouted nets, router DRC and slack, with the pending list
+# illegal macros, open supplies, unrouted nets, router DRC and slack, with the pending list, and
+# the final netlist against the synthesized one
 layout-checks: layout
-	signoff run signoff/aisrx.toml --only constrained,exceptions,macros,grid,routing,slack --out $(BUILD)/signoff-layout
+	signoff run signoff/aisrx.toml --only constrained,exceptions,macros,grid,routing,slack,equiv --out $(BUILD)/signoff-layout
 
-test: model-test unit bench signoff-sources early check-floorplan layout-checks equiv
+# The proof of the final netlist against the RTL is left out of CI while it ends undecided (see
+# signoff/pending); the synthesized netlist is proved against the RTL here and the final one
+# against the synthesized one in layout-checks
+test: model-test unit bench signoff-sources early check-floorplan layout-checks equiv-synth
 
 # Whole sign-off, then the project's own checks of what the sign-off does not measure
 signoff: layout
