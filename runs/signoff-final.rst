@@ -47,3 +47,27 @@ mcon shapes over 0.17 um at one spot (758.65, 907.03). These four items, and the
 report on ``core_clk`` at ss (insertion 5.195 ns against 4.5, skew 0.602 ns against 0.6), are
 open in ``signoff/pending``. Not tried yet: an ECO round aimed at the two endpoints and the DRC
 spot, and a reset tree bisected along the rows so that its branches stop crossing the SRAMs.
+
+Own checks on the same layout
+-----------------------------
+
+``make -k -j4 checks`` ran on the same layout and took 34 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Gray-bus report
+     - pass at ss and ff in both modes, worst bit 1.058 ns, worst spread 0.282 ns
+   * - clock report
+     - ``core_clk`` at ss: insertion 5.195 ns, skew 0.602 ns (miss), tt and ff pass, every
+       lane and APB tree passes
+   * - scan shift
+     - all 21 chains shift
+   * - four-state reset
+     - no control output unknown in the RTL, the synthesized and the final netlist
+   * - equivalence, synthesized netlist
+     - equivalent in 47 s
+   * - equivalence, final netlist
+     - undecided after 1,795 s, 45 compare points open (bits 15 to 22 of ``_8810_``)
