@@ -70,6 +70,122 @@ phase and the NCO phase start at zero, and the filter bank reads history that ha
 written since PFB_EN rose as zero. A realignment of the ingress does not restart the data path,
 so samples on either side of it are not continuous.
 
+Channel plan
+------------
+
+Channel k of the filter bank (k = -128 to 127) is centred k x 25 kHz above the NCO frequency
+f_NCO = NCO_FCW x 409.6 MHz / 2^32, and a demodulator context selects it with CHAN_SEL = k mod
+256. A step of 2^18 in NCO_FCW moves the band by exactly one channel. The reset value 0x63600000
+gives 159.0 MHz, which puts AIS 1 (161.975 MHz) at channel +119 and AIS 2 (162.025 MHz) at +121.
+A real input at F (0 to 204.8 MHz) reaches the chain at F - f_NCO and at -F - f_NCO, so an offset
+f from the centre is reached from the input frequency f_NCO + f folded into 0 to 204.8 MHz.
+
+Alias rejection
+~~~~~~~~~~~~~~~
+
+The chain decimates by 64 in three steps, so every frequency f + m x 6.4 MHz (m = 1 to 63,
+modulo 409.6 MHz) folds onto the channel at f. The step at which an image folds decides which
+filter must remove it. Images 25.6 MHz apart (m a multiple of 4) fold at the band-select
+decimation, and only the band-select filter can attenuate them, because both halfbands see them
+at the wanted frequency. Images at odd multiples of 12.8 MHz fold at the first halfband, and
+images at odd multiples of 6.4 MHz at the second.
+
+The rejection of a channel is the ratio of the chain's gain at a wanted signal to its gain at the
+strongest image of that signal, taken at the worst point of the 25 kHz channel. The gains come
+from the integer taps as the model holds them: the 28 band-select taps that the testbench loads
+into BSEL_COEF (a Blackman-windowed sinc with a tap sum of 32,770) over 2^15, and the halfband
+taps over 2^16. The RTL resets the band-select taps to zero, so the figures belong to this set.
+``python3 model/tools/channel_plan.py`` prints the table below, and with ``--channels`` one line
+per channel. The response is symmetric, so channel -k has the rejection of channel +k. The unit
+test ``model/tests/test_channel_plan.py`` also sends tones through the bit-exact band-select and
+halfband models and finds the computed gains within 0.1 dB.
+
+.. list-table:: Worst rejection in dB, by the stage at which the image folds
+   :header-rows: 1
+
+   * - Channels, either sign
+     - Whole chain
+     - Band select
+     - First halfband
+     - Second halfband
+   * - 0 to 32
+     - 10.0
+     - 10.0
+     - 55.0
+     - 55.2
+   * - 33 to 64
+     - 9.3
+     - 9.3
+     - 54.5
+     - 52.7
+   * - 65 to 96
+     - 8.6
+     - 8.6
+     - 54.2
+     - 52.6
+   * - 97
+     - 8.6
+     - 8.6
+     - 61.3
+     - 50.9
+   * - 98 to 104
+     - 8.5
+     - 8.5
+     - 62.9
+     - 28.7
+   * - 105 to 112
+     - 8.3
+     - 8.3
+     - 56.3
+     - 16.4
+   * - 113 to 118
+     - 8.2
+     - 8.2
+     - 54.0
+     - 9.5
+   * - 119 to 121
+     - 6.4
+     - 8.1
+     - 53.7
+     - 6.4
+   * - 122 to 125
+     - 2.4
+     - 8.0
+     - 53.7
+     - 2.4
+   * - 126 to 128
+     - -0.5
+     - 7.9
+     - 54.2
+     - -0.5
+
+The band-select filter sets the rejection of every channel from -119 to +119, 8.1 to 10.7 dB. At
+28 taps the loaded sinc is only 8.1 to 13.8 dB down between 22.4 and 28.8 MHz, so a signal
+25.6 MHz from the wanted one comes through 7.9 dB (band edge) to 10.7 dB (centre) below it. The
+same recipe at 64 taps (``--blackman 64``) keeps these images 25.1 to 38.0 dB down, so most of the
+loss came with the cut from 64 to 28 taps. The taps are registers, so a set designed for these
+image bands instead of a windowed sinc can be loaded without an RTL change, and the script rates
+it with ``--taps``. The first halfband keeps its images at least 53.7 dB down in every channel.
+
+The second halfband keeps its images at least 52 dB down in channels -96 to +96 and at least
+50.9 dB down in -97 to +97. The images of the outer 5.5 kHz of channel 97 fall just below 0.31
+of the halfband's input rate, where its 52 dB stop band begins. Further out only its transition
+band meets these images, which are 45.5 dB down at channel 98, 28.7 dB at 104, 9.5 dB at 118 and
+about 0 dB at the band edge. From channel 120 outwards they are the strongest images of all.
+
+AIS channels
+~~~~~~~~~~~~
+
+With the reset value the AIS channels sit in the second halfband's transition band. Channel +119
+gets 8.1 dB (band-select image at 136.39 MHz, second-halfband image at 155.59 MHz, 8.4 dB) and
+channel +121 gets 6.4 dB (second-halfband image at 155.64 MHz).
+
+NCO_FCW = 0x65400000 (162.0 MHz) puts AIS 1 at channel -1 (CHAN_SEL 255) and AIS 2 at channel +1
+(CHAN_SEL 1). Both then have the full rejection of the chain, 10.7 dB, limited by the band-select
+images at 136.44 and 187.56 MHz. Their second-halfband images are 58.9 dB down and their
+first-halfband images 55.0 dB. The script tries every placement of the pair on the channel grid,
+and this one is the best for the loaded taps. With the 64-tap sinc the same setting gives 37.9 dB.
+
 Clocks and resets
 -----------------
 
