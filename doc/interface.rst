@@ -144,6 +144,12 @@ asynchronous, and the test pins.
      - -
      - Scan chain outputs
 
+Every output leaves a register. During its domain's reset ``m_axis_tvalid``, ``m_axis_tlast``,
+``apb_pready`` and ``apb_pslverr`` are low. ``m_axis_tdata`` and ``apb_prdata`` have no reset and are
+unknown until the first word or response, so they must be used only with ``m_axis_tvalid`` or
+``apb_pready``. In the RTL ``scan_out`` is tied to 0, because the chains are stitched in the layout
+and exist only in the final netlist.
+
 Port timing at the pins, counted from the clock at the pin for the lanes and from the mean clock
 arrival at the port registers for the stream and APB:
 
@@ -174,7 +180,7 @@ clock tree stays short. The table lists the west edge from south to north.
    * - 1 to 6
      - ``lane0_data[0]`` .. ``lane0_data[5]``
    * - 7, 8
-     - ``lane_clk0``, ``lane_rst_n0``
+     - ``lane_rst_n0``, ``lane_clk0``
    * - 9 to 14
      - ``lane0_data[6]`` .. ``lane0_data[11]``
    * - 15
@@ -186,7 +192,8 @@ clock tree stays short. The table lists the west edge from south to north.
    * - 46 to 60
      - lane 3 in the same order
    * - 61 onwards
-     - ``scan_en``, ``test_mode``, then ``scan_in[k]``, ``scan_out[k]`` pairs for k = 0 to 20
+     - ``scan_en``, ``test_mode``, ``scan_in[0]`` .. ``scan_in[20]``, then ``scan_out[0]`` ..
+       ``scan_out[20]``
 
 The stream and APB pins are on the east edge, with ``apb_clk`` and ``apb_rst_n`` among the APB
 pins. ``core_clk`` and ``core_rst_n`` are on the south edge beside the keep-out.
@@ -360,7 +367,8 @@ saturate at their maximum value.
      - \-
      - [0] ALIGNED. [1] CAPTURE_ACTIVE from an accepted CAPTURE_START until the last word of
        the capture packet is transferred. [2] CAPTURE_READY the CAPTURE_START conditions hold.
-       [3] STREAM_IDLE
+       [3] STREAM_IDLE no packet queued, being read or in the stream master. Bits 2 and 3 show
+       the conditions of the previous core cycle
    * - 0x0010
      - INGRESS_FAULT
      - RO
@@ -447,8 +455,9 @@ saturate at their maximum value.
      - NCO_FCW
      - RW
      - 0x63600000
-     - [31:0] frequency word, f = FCW x 409.6 MHz / 2^32. The reset value centres the band at
-       159.0 MHz
+     - [31:0] frequency word, f = FCW x 409.6 MHz / 2^32, one channel per 2^18. The reset value
+       centres the band at 159.0 MHz. 0x65400000 (162.0 MHz) gives AIS 1 and 2 the most alias
+       rejection (channel plan in the specification)
    * - 0x0104
      - BSEL_TAPS
      - RO
@@ -463,7 +472,8 @@ saturate at their maximum value.
      - DEMOD_CFG
      - RW
      - 0x00100172
-     - [31:0] demodulator settings, format in the demodulator section
+     - [31:0] demodulator settings, format in the demodulator section. All 32 bits are stored
+       and read back, the reserved ones included
    * - 0x0110
      - INJECT_CTRL
      - RW
@@ -473,7 +483,8 @@ saturate at their maximum value.
      - INJECT_SAMPLE
      - WO
      - \-
-     - [31:16] I, [15:0] Q. Each write queues one sample for the injected context
+     - [31:16] I, [15:0] Q. Each write queues one sample for the injected context while RX_EN
+       and INJECT_EN are 1, and is discarded otherwise
    * - 0x0118
      - CAPTURE
      - RW
@@ -500,17 +511,19 @@ saturate at their maximum value.
      - CRC_ERROR_COUNT
      - RO
      - 0x0
-     - [15:0] frames with a bad CRC
+     - [15:0] frames ended by a flag that fail the check: bad CRC, fewer than 3 bytes or not a
+       whole number of bytes
    * - 0x0148
      - DROP_COUNT
      - RO
      - 0x0
-     - [15:0] messages dropped because their slot was busy
+     - [15:0] frames dropped because their context's slot was still busy when their first
+       byte completed
    * - 0x014C
      - ABORT_COUNT
      - RO
      - 0x0
-     - [15:0] frames ended by an abort (seven ones)
+     - [15:0] frames ended by an abort (seven ones) or by a 129th byte
    * - 0x0200 + 4c
      - CHAN_SEL[c]
      - RW
@@ -519,11 +532,13 @@ saturate at their maximum value.
    * - 0x0400 + 4k
      - BSEL_COEF[k]
      - RW
-     - see band-select
+     - 0x0
      - Tap k = 0 to BAND_TAPS - 1. [15:0] signed coefficient
 
 A dash in the reset column means the value follows the units from reset on. The RO status
-registers read the units' outputs in the core cycle in which the read is performed.
+registers read the units' outputs in the core cycle in which the read is performed (the ACCESS
+cycle of the handshake, see Concurrent requests). Every band-select tap resets to zero, so the
+filter passes nothing until its taps are written.
 
 Signed 16-bit fields read back with bits [31:16] zero.
 
@@ -553,11 +568,17 @@ The rules below complete with PSLVERR and leave every register and unit unchange
    * - BSEL_COEF[k]
      - a read or write with k > BAND_TAPS - 1 (addresses 0x0400 + 4 x BAND_TAPS to 0x05FC)
 
+The rules of CTRL, COMMAND, SLOT and CAPTURE apply to writes only, and PWDATA is ignored during
+a read. A read of these registers returns their value without PSLVERR whatever the master drives
+on PWDATA, and a read of CAPTURE succeeds while CAPTURE_ACTIVE is 1. Of the rules above, only
+those of PFB_COEF_DATA and BSEL_COEF can refuse a read.
+
 Side effects that verification needs:
 
 - A COMMAND write pulses each bit that is set for one core cycle. Several bits can be set in
   one write.
-- A SLOT write sets the slot number and clears SLOT_PHASE at the core edge of the access.
+- A SLOT write sets the slot number and clears SLOT_PHASE at the core edge that ends the cycle
+  after ACCESS.
 - A write to INJECT_SAMPLE passes one sample to the demodulator. A read returns 0 and passes
   nothing.
 - A PFB_COEF_DATA write stores the coefficient at PFB_COEF_ADDR, a read returns it, and both
@@ -673,35 +694,118 @@ frame index, and the words start at channel 0.
 Concurrent requests
 -------------------
 
-Wherever two requests can meet on one register, address or resource, the outcome is fixed as
-follows or the order is free.
+Accesses are performed one at a time, so two APB requests never meet. The register file performs
+each access in one core cycle, called ACCESS as in the APB slave and register file section of
+the specification. A register write takes effect at the core edge that ends that cycle, and the
+units see the new value from the next cycle on. The pulses of COMMAND, SLOT, INJECT_SAMPLE, BSEL_COEF and PFB_COEF_DATA are high in the
+cycle after ACCESS and act at the edge that ends it. A read returns the value of the ACCESS
+cycle, which lies between the first ``core_clk`` edge after the access phase begins and the
+``apb_pready`` edge. Nothing waits for a sample, frame or packet boundary. Where an APB request
+and the hardware meet on one register or resource, the outcome is as follows.
 
-APB writes during operation
-  A write takes effect at one core edge, and the units see the new value from the next cycle
-  on. Nothing waits for a sample or frame boundary, and registers that belong together (a
-  lane's OFFSET_MAN, GAIN_MAN and SKEW_MAN, or NCO_FCW and CHAN_SEL) change one access at a
-  time. A SLOT write in the cycle in which the slot would advance wins: the written slot starts
-  at phase 0. A FRAME_CLEAR in the cycle of a frame start clears first and then counts that
-  frame, so FRAME_COUNT reads 1. FAULT_CLEAR and COUNTER_CLEAR against an event in the same
-  cycle are described in the ingress and message store sections.
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
 
-Coefficient writes while running
-  BSEL_COEF writes are accepted while data flows, and outputs computed across the write can mix
-  old and new taps (see the band-select section). Prototype coefficients can only be written
-  while PFB_EN is 0, so the filter bank never reads a coefficient that is being written.
-
-Capture against messages
-  CAPTURE_START is accepted only while CAPTURE_READY is 1, and RX_EN cannot be set while a
-  capture is active, so capture words and message words never share a slot and a packet in
-  flight is always finished before the stream changes source (see the message store section).
-
-Demodulator injection
-  INJECT_SAMPLE writes arrive at most one per APB access, far slower than the demodulator takes
-  them. How an injected sample and a channel sample meet in a context is given in the
-  demodulator section.
-
-SRAM ports
-  Every SRAM is used through one port, and no address is read and written in the same cycle.
-  The schedules are given in the filter bank section (history and coefficient memories), the
-  FFT section (working buffer, with the filter-bank output queue) and the message store section
-  (assembly writes before stream reads).
+   * - Requests that meet
+     - Outcome
+   * - SLOT write, slot end in the same cycle
+     - The write wins. The written slot starts at phase 0 and the natural advance is lost.
+   * - SLOT write, start flag in the same cycle
+     - The flag's timestamp takes SLOT and SLOT_PHASE from before the write.
+   * - FRAME_CLEAR, frame start in the same cycle
+     - Both registers are cleared and the frame is then counted. FRAME_COUNT reads 1 and the next
+       interval is measured from this frame.
+   * - FAULT_CLEAR, fault in the same cycle
+     - The fault bit is set after the clear.
+   * - COUNTER_CLEAR, count event in the same cycle
+     - The clear wins and the event is not counted, in all six counters. A counter at 0xFFFF
+       ignores further events.
+   * - Read of a counter, status bit or estimate while it changes
+     - The read returns the value of the ACCESS cycle, and an event in that cycle shows in the
+       next read. Each access reads one register, so SLOT and SLOT_PHASE, FRAME_COUNT and
+       FRAME_INTERVAL_MAX, or the three estimates of a lane can come from different cycles. To
+       read the slot time, read SLOT, SLOT_PHASE and SLOT again, and repeat if the two SLOT values
+       differ.
+   * - NCO_FCW write while data flows
+     - The new word applies from the first vector that the mixer accepts after the write, to that
+       vector's element phases and to its step. The phase continues and nothing restarts, so the
+       filter outputs and channel vectors in progress hold samples of both settings.
+   * - BSEL_COEF write while data flows
+     - The write is accepted and the tap is used for every vector accepted after its pulse. An
+       output whose block of four vectors straddles the write mixes old and new taps. Outputs
+       are clean once every tap of the new set is written and one more block has completed.
+       Reads of BSEL_COEF do not disturb the filter.
+   * - PFB_COEF_DATA access while PFB_EN is 1
+     - PSLVERR, and PFB_COEF_ADDR does not advance. The filter bank never reads a coefficient
+       that is being written.
+   * - FFT_SHIFT write
+     - The shift is taken when a frame's transform starts, so the frame in progress keeps its
+       shift.
+   * - CHAN_SEL write
+     - Each context's channel and enable are read at its turn in the frame's readout. A write
+       during a readout applies to that frame if the context has not been read yet, and from the
+       next frame otherwise. The demodulator and HDLC context keeps its state, so a frame in
+       progress on that context is lost. Change CHAN_SEL while RX_EN is 0 to avoid this.
+   * - DEMOD_CFG write
+     - The demodulator registers the settings one cycle later. A sample that has passed a stage
+       keeps the old setting there.
+   * - EST_STEP, OFFSET_MAN, GAIN_MAN, SKEW_MAN, EST_EN or CORR_MANUAL write
+     - Each correction stage uses the value present when it processes a vector, so a vector in
+       flight can see both values. The three manual registers of a lane change one access at a
+       time. The estimates hold their values while EST_EN is 0.
+   * - INJECT_SAMPLE write
+     - The sample is queued only while RX_EN and INJECT_EN are both 1, and discarded otherwise
+       with an OKAY response. A channel sample in the same cycle goes first and the injected
+       sample waits in a one-entry register. A channel sample for the injected context is
+       ignored. A second injected sample would replace a waiting one, which cannot happen at APB
+       rates because the filter bank delivers at most 16 samples in a row.
+   * - INJECT_CTRL write while a sample waits
+     - The waiting sample keeps the context it was written for. It is discarded if INJECT_EN or
+       RX_EN falls.
+   * - RX_EN falls during a message
+     - In the next cycle every demodulator and HDLC context is cleared and samples in flight are
+       dropped. A frame in progress is lost without a count. A good frame whose closing flag was
+       taken in the last cycle with RX_EN at 1 is still queued. Queued messages and the packet on
+       the stream are sent as usual.
+   * - RX_EN rises
+     - Every context starts from zero, so a frame needs its training sequence and start flag
+       after the write.
+   * - CTRL write setting RX_EN while CAPTURE_ACTIVE is 1
+     - PSLVERR, and no CTRL bit changes.
+   * - CAPTURE_START with messages queued or in flight
+     - PSLVERR unless CAPTURE_READY is 1 (RX_EN 0, every message slot free, the slot queue empty
+       and the stream master idle), and then no bit of that COMMAND write pulses. A capture is
+       started by clearing RX_EN, polling CAPTURE_READY and writing CAPTURE_START. A CAPTURE_START
+       that is accepted always starts the capture. While it runs the message store ignores
+       message words and completions, of which none can arrive with RX_EN at 0.
+   * - Capture while its tap delivers nothing
+     - A capture has no time-out. Taps 0 to 5 need the ingress aligned and tap 6 needs PFB_EN.
+       CAPTURE_ACTIVE stays 1 until 512 words have been captured and sent, CAPTURE writes and
+       setting RX_EN are refused until then, and only a core reset ends a capture early.
+   * - Ingress realignment during a capture at taps 0 to 5
+     - Items on both sides of the realignment are captured. They are consecutive in sample
+       number but not continuous in time.
+   * - PFB_EN falls
+     - The filter bank and FFT stop at once, their queues and the frames in progress are dropped,
+       and no channel sample or frame start follows. During a tap 6 capture the vector being read
+       out is cut and the capture goes on with later frames after PFB_EN rises again, so the
+       packet holds a partial frame.
+   * - PFB_EN rises
+     - Sample numbering in the filter bank restarts at 0, history not yet written reads as zero,
+       and the next frame goes into the first half of the FFT buffer.
+   * - ``m_axis_tready`` low
+     - ``m_axis_tvalid``, ``m_axis_tdata`` and ``m_axis_tlast`` hold until the transfer.
+       Completed messages wait in their slots, one per context. A context whose slot is still
+       waiting drops its next frame and counts it in DROP_COUNT, and the other contexts carry on.
+       A capture packet that is held keeps CAPTURE_ACTIVE at 1.
+   * - Core reset during a packet
+     - The packet is abandoned without ``m_axis_tlast`` and ``m_axis_tvalid`` falls during the
+       reset.
+   * - Reset during an APB transfer
+     - The access takes effect completely or not at all, as given under Resets.
+   * - SRAM ports
+     - Every SRAM is used through one port, and no address is read and written in the same cycle.
+       The schedules are given in the filter bank section (history and coefficient memories), the
+       FFT section (working buffer, with the filter-bank output queue) and the message store
+       section (assembly writes before stream reads).

@@ -121,6 +121,13 @@ pulse is counted. The resets are applied at their minimum lengths.
      - every address of the first 2 KB not in the map and a sample above; a write to every
        RO register; each rule of the access rules table, with the allowed case next to it
      - pass (8 checks)
+   * - reads ignore PWDATA
+     - every readable register read with all-ones and random PWDATA, the RW registers also
+       with 0xFFF and 0x7, SLOT with 2250; CTRL, COMMAND, SLOT, CAPTURE and STATUS read with
+       rule-breaking PWDATA while ``cap_active`` is 1 and ``cap_ready`` is 0, next to writes
+       that the same rules refuse; refused reads (PFB_COEF_DATA while PFB_EN, unmapped
+       addresses) with all-ones PWDATA
+     - pass
    * - core in reset
      - write, read and COMMAND while ``core_rst_n`` is low
      - pass
@@ -137,6 +144,7 @@ pulse is counted. The resets are applied at their minimum lengths.
 
 Each check was seen to fail once: ``tests/unit/apb_csr/mutants.py`` runs the test on a copy of
 the RTL with one fault per check (a wrong reset value, a wrong read path, an extra decoded
-address, a missing read-only flag, each rule removed or shifted by one, no refusal while the core
-is in reset, ``req`` without reset, ``req`` not cleared by the core reset). All 13 were caught.
+address, a missing read-only flag, each rule removed or shifted by one, the SLOT rule applied to
+reads, no refusal while the core is in reset, ``req`` without reset, ``req`` not cleared by the
+core reset). All 14 were caught.
 ``verilator --lint-only -Wall`` is clean on ``apb_slave`` and ``csr``.

@@ -473,6 +473,18 @@ module apb_csr_tb;
     if (read_data != value) fail($sformatf("read 0x%04h gave 0x%08h, want 0x%08h", word << 2, read_data, value));
   endtask
 
+  // A read with PWDATA driven, which the slave must ignore
+  task automatic expect_read_pwdata(input int word, input logic [31:0] wdata, input logic [31:0] value,
+                                    input logic want_err);
+    apb_access(1'b0, 16'(word << 2), wdata);
+    if (read_err != want_err) begin
+      fail($sformatf("read 0x%04h with PWDATA 0x%08h err %0b, want %0b", word << 2, wdata, read_err, want_err));
+    end
+    if (read_data != value) begin
+      fail($sformatf("read 0x%04h with PWDATA 0x%08h gave 0x%08h, want 0x%08h", word << 2, wdata, read_data, value));
+    end
+  endtask
+
   // Write an RW register and follow it in the shadow
   task automatic write_rw(input int word, input logic [31:0] value);
     expect_write(word, value, 1'b0);
@@ -730,6 +742,71 @@ module apb_csr_tb;
     end_check();
   endtask
 
+  task automatic check_read_pwdata();
+    logic [31:0] wdata;
+    start_check("reads ignore PWDATA");
+    randomize_status();
+
+    // Every readable register with all ones, rule-breaking and random PWDATA
+    for (int pass = 0; pass < 4; pass++) begin
+      foreach (shadow[word]) begin
+        wdata = (pass == 0) ? 32'hFFFF_FFFF : ((pass == 1) ? 32'hFFF : ((pass == 2) ? 32'h7 : $urandom));
+        expect_read_pwdata(word, wdata, shadow[word], 1'b0);
+      end
+      foreach (ro_words[k]) begin
+        expect_read_pwdata(ro_words[k], $urandom, ro_value(ro_words[k]), 1'b0);
+      end
+      wdata = (pass == 0) ? 32'hFFFF_FFFF : ((pass == 1) ? 32'd2250 : $urandom);
+      expect_read_pwdata(14'h009, wdata, ro_value(14'h009), 1'b0);
+      expect_read_pwdata(14'h002, (pass == 0) ? 32'hFFFF_FFFF : $urandom, 32'h0, 1'b0);
+      expect_read_pwdata(14'h045, (pass == 0) ? 32'hFFFF_FFFF : $urandom, 32'h0, 1'b0);
+    end
+
+    // Coefficient reads that wait for their data
+    for (int k = 0; k < BAND_TAPS; k++) begin
+      expect_read_pwdata(14'h100 + k, (k == 0) ? 32'hFFFF_FFFF : $urandom, {16'd0, want_bsel[k]}, 1'b0);
+    end
+    write_rw(14'h048, 32'hFFE);
+    for (int k = 0; k < 2; k++) begin
+      expect_read_pwdata(14'h049, (k == 0) ? 32'hFFFF_FFFF : $urandom, {16'd0, want_pfb[12'(12'hFFE + k)]}, 1'b0);
+      want_pfb_re++;
+      shadow[14'h048] = {20'd0, 12'(12'hFFE + k + 1)};
+    end
+
+    // During a capture, with PWDATA that would break each write rule
+    write_rw(14'h001, 32'h0);
+    write_rw(14'h046, 32'h25);
+    cap_active = 1'b1;
+    cap_ready = 1'b0;
+    expect_read_pwdata(14'h001, 32'hFFFF_FFFF, shadow[14'h001], 1'b0);
+    expect_read_pwdata(14'h001, 32'h1, shadow[14'h001], 1'b0);
+    expect_read_pwdata(14'h002, 32'hFFFF_FFFF, 32'h0, 1'b0);
+    expect_read_pwdata(14'h002, 32'h1, 32'h0, 1'b0);
+    expect_read_pwdata(14'h009, 32'hFFF, ro_value(14'h009), 1'b0);
+    expect_read_pwdata(14'h046, 32'h0, 32'h25, 1'b0);
+    expect_read_pwdata(14'h046, 32'hFFFF_FFFF, 32'h25, 1'b0);
+    expect_read_pwdata(14'h046, $urandom, 32'h25, 1'b0);
+    expect_read_pwdata(14'h003, 32'hFFFF_FFFF, ro_value(14'h003), 1'b0);
+
+    // The same rules still refuse writes
+    expect_write(14'h001, 32'h1, 1'b1);
+    expect_write(14'h002, 32'h1, 1'b1);
+    expect_write(14'h046, 32'h01, 1'b1);
+    cap_active = 1'b0;
+    cap_ready = 1'b1;
+
+    // Reads that are refused whatever PWDATA holds
+    write_rw(14'h001, 32'h2);
+    expect_read_pwdata(14'h049, 32'h0, 32'h0, 1'b1);
+    expect_read_pwdata(14'h049, 32'hFFFF_FFFF, 32'h0, 1'b1);
+    write_rw(14'h001, 32'h0);
+    expect_read_pwdata(14'h047, 32'hFFFF_FFFF, 32'h0, 1'b1);
+    expect_read_pwdata(14'h00D, $urandom, 32'h0, 1'b1);
+    expect_read_pwdata(14'h100 + BAND_TAPS, 32'hFFFF_FFFF, 32'h0, 1'b1);
+    expect_read_pwdata(14'h3FFF, $urandom, 32'h0, 1'b1);
+    end_check();
+  endtask
+
   task automatic check_core_in_reset();
     start_check("PSLVERR while core in reset");
     core_rst_pin_n = 1'b0;
@@ -904,6 +981,7 @@ module apb_csr_tb;
     check_slot_rule();
     check_capture_rule();
     check_bsel_rule();
+    check_read_pwdata();
     check_core_in_reset();
     check_apb_reset_sweep();
     check_core_reset_sweep();

@@ -6,7 +6,7 @@ import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[3]
-BUILD = ROOT / "build" / "unit" / "apb_csr_mutants"
+BUILD = pathlib.Path(sys.argv[1]).resolve() if len(sys.argv) > 1 else ROOT / "build" / "unit" / "apb_csr_mutants"
 
 # check name, file, original text, faulty text
 FAULTS = [
@@ -18,13 +18,15 @@ FAULTS = [
      "      WORD_CYCLE: begin\n        known = 1'b1;"),
     ("PSLVERR PFB_COEF_DATA while PFB_EN", "csr.sv", "rule_error = pfb_enable;", "rule_error = 1'b0;"),
     ("PSLVERR CAPTURE_START without CAPTURE_READY", "csr.sv",
-     "rule_error = access_wdata[0] && !cap_ready;", "rule_error = 1'b0;"),
+     "rule_error = access_write && access_wdata[0] && !cap_ready;", "rule_error = 1'b0;"),
     ("PSLVERR RX_EN rise while capture active", "csr.sv",
-     "rule_error = access_wdata[0] && !ctrl[0] && cap_active;", "rule_error = 1'b0;"),
+     "rule_error = access_write && access_wdata[0] && !ctrl[0] && cap_active;", "rule_error = 1'b0;"),
     ("PSLVERR SLOT above 2249", "csr.sv", "LAST_SLOT = 12'd2249", "LAST_SLOT = 12'd2250"),
     ("PSLVERR CAPTURE tap and active", "csr.sv", "LAST_TAP = 4'd6", "LAST_TAP = 4'd7"),
     ("PSLVERR BSEL_COEF beyond BAND_TAPS-1", "csr.sv",
      "WORD_BSEL_COEF + 14'(BAND_TAPS)", "WORD_BSEL_COEF + 14'(BAND_TAPS + 1)"),
+    ("reads ignore PWDATA", "csr.sv",
+     "rule_error = access_write && (access_wdata[11:0] > LAST_SLOT);", "rule_error = access_wdata[11:0] > LAST_SLOT;"),
     ("PSLVERR while core in reset", "apb_slave.sv",
      "assign refuse = access_open && !core_ready;", "assign refuse = 1'b0;"),
     ("APB reset at every cycle of a transfer", "apb_slave.sv",
