@@ -50,10 +50,9 @@ check-floorplan: place
 layout-checks: layout
 	signoff run signoff/aisrx.toml --only constrained,exceptions,macros,grid,routing,slack,equiv --out $(BUILD)/signoff-layout
 
-# The proof of the final netlist against the RTL is left out of CI while it ends undecided (see
-# signoff/pending); the synthesized netlist is proved against the RTL here and the final one
-# against the synthesized one in layout-checks
-test: model-test unit bench signoff-sources early check-floorplan layout-checks equiv-synth
+# Equivalence runs as a chain: the synthesized netlist against the RTL, then the final netlist
+# against the synthesized one. Each proof fails the run unless it decides equal within its budget.
+test: model-test unit bench signoff-sources early check-floorplan layout-checks equiv-synth equiv-final
 
 # Whole sign-off, then the project's own checks of what the sign-off does not measure
 signoff: layout

@@ -339,6 +339,53 @@ falls inside the first stage's setup window or the lane drifts late across a cor
 after its flag. The limit is 8. Because every FIFO starts at a flagged word after a clear, the
 latency after every reset differs only by that one edge.
 
+Verification
+------------
+
+Equivalence
+~~~~~~~~~~~
+
+The final routed netlist is proved equal to the RTL in two steps that share one synthesized
+netlist. The first step proves the synthesized netlist against the RTL. The second proves the
+final netlist against the synthesized one, with everything that the layout adds or changes: the
+clock trees, cloned clock gates, repair and hold buffers, resized cells and the stitched scan
+flip-flops. Physical cells without logic, such as antenna diodes, fillers and taps, are left out
+of the comparison. Both steps must pass for the final netlist to count as proved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Reference
+     - Proved design
+     - Target
+   * - 1
+     - RTL
+     - synthesized netlist
+     - ``make equiv-synth``
+   * - 2
+     - synthesized netlist
+     - final netlist
+     - ``make equiv-final``
+
+Both steps hold the same conditions. ``scan_en`` is held at 0 and the scan outputs are left
+out, since the RTL ties them low. All six clocks are named. Registers are not paired by name,
+and every power-up state of the proved design must behave as some power-up state of the
+reference, so retimed, merged or copied registers are allowed. An unknown value in the RTL is
+no don't-care, and the netlist must give the same result whatever value it stands for.
+Glitches on clocks and resets and the clock crossings are not checked by these proofs, because
+the checker's rule for them cannot be used with six clocks. Each proof has a wall-clock budget,
+and a proof that ends undecided fails like one that finds a difference.
+
+We use a chain because the direct proof of the final netlist against the RTL did not decide.
+It left 45 compare points open after 1,800 s, all on bits 15 to 22 of the first register of
+lane 0's skew correction (``u_ilv_corr.g_skew[0].u_skew.upper``, the 17 x 8 bit product
+subtracted from the shifted sample). The RTL keeps that product as one multiplier, and the proof
+reaches the gates through the stages of the synthesis run. Layout resizes and buffers those
+gates, so the stages no longer line up and the checker has to match the multiplier's middle bits
+against the gates directly. Between the synthesized and final netlists nearly every net keeps
+its name and function, so the second step needs no such guide.
+
 Units
 -----
 
