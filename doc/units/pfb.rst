@@ -124,11 +124,14 @@ A branch read passes through these register stages after its address:
      - History macros *m* and *m* + 4 are never read in the same cycle, so each pair is reduced to
        the word that was read (128 bits). The two coefficient words form the 64-bit bus.
    * - Tap select
-     - Rotation of the four history words onto the lanes, and the start mask.
+     - Rotation of the four history words onto the lanes, and the start mask. Each coefficient
+       is recoded into eight radix-4 digits.
    * - Nibble products
-     - Each tap times the four 4-bit digits of its coefficient (the top digit signed), 20 bits.
+     - Each tap times the four digit pairs of its coefficient, one pair for each 4-bit group,
+       20 bits. A pair with a negative high digit is held 4 short, with a flag (``high_carry``).
    * - Byte products
-     - The nibble products combined into the low-byte (25 bits) and high-byte (24 bits) products.
+     - The nibble products and their held carries combined into the low-byte (25 bits) and
+       high-byte (24 bits) products.
    * - Lane sums
      - The four lanes' low-byte products and high-byte products summed apart (27 and 26 bits).
    * - Accumulator
@@ -143,6 +146,22 @@ on both sides of the filter-bank channel and the coefficient macros two rows sou
 gets a full cycle to reach the multipliers. In the same way, the branch outputs get a full cycle to
 cross the spine to the FFT. The two multiplier stages follow the rule that a 16 x 16 product takes
 two stages.
+
+The coefficient is recoded at the tap select into eight radix-4 (Booth) digits from -2 to 2, where
+digit *d* is -2\ *c*\ [2\ *d* + 1] + *c*\ [2\ *d*] + *c*\ [2\ *d* - 1] and *c*\ [-1] is 0. Each
+digit is held as a one-hot select of -2, -1, +1 or +2 times the tap. A nibble product is the low
+digit's term plus four times the high digit's term, so the nibble stage is one select and one
+two-input add of 18 bits. For example, the group 0111 with a 0 below it gives the digits 2 and
+minus 1, and the tap times 7 is formed as four times twice the tap, minus the tap. A negative term
+is the inverted multiple, which is short by 1. The low digit's 1 goes into the free bit 0 of the
+shifted high term. The high digit's 1 is held in the flag and added in the byte stage, where the
+lower nibble's flag fits in the free low bits of the shifted upper nibble and the upper nibble's
+flag is a third operand. The low-byte product is thus the tap times the low coefficient byte read
+as a signed number, and the high-byte product the tap times the high byte plus bit 7. The
+accumulator's 256 times the high sum plus the low sum is the full product as before. The recoding
+is on the coefficient path, and the history words still reach the tap registers through the
+rotation and the mask alone, so the cycle that carries the wires from the history macros gets no
+adder.
 
 Checks
 ------
@@ -160,5 +179,5 @@ the masked start, the output order, both memory layouts and the overwrite order.
 testbench (``make -C tests/unit/pfb``) loads 4,096 random coefficients over the coefficient port
 and checks 70 read-backs and one read while enabled, which must answer zero. It then runs 40 frames of random input, 8 of them at exactly 16 cycles
 per sample and the rest at 12 to 20, disables the bank, rewrites 64 coefficients and runs 6 more
-frames from a masked history. All 11,776 outputs are compared bit for bit with the model, and the
+frames from a masked history. Every 50th sample and 16 of the coefficients are at full scale. All 11,776 outputs are compared bit for bit with the model, and the
 frame interval is checked to be 2,048 cycles at the full rate.

@@ -16,6 +16,11 @@ def random_word(rng, bits):
     return rng.randint(-(1 << (bits - 1)), (1 << (bits - 1)) - 1)
 
 
+# Every 50th sample is at full scale. A full-scale sample times a radix-4 digit of -2 is the
+# multiplier's largest term, and random samples reach it only by chance.
+FULL_SCALE = ((-32768, -32768), (-32768, 32767), (32767, -32768))
+
+
 def stimulus(rng, frames, steady_frames):
     """Samples and the idle cycles before each: steady 16-cycle spacing first, then 12 to 20."""
     rows = []
@@ -23,6 +28,8 @@ def stimulus(rng, frames, steady_frames):
         gap = 15 if index < steady_frames * HOP else rng.randint(11, 19)
         bits = rng.choice((16, 16, 12, 4))
         rows.append((gap, random_word(rng, bits), random_word(rng, bits)))
+        if index % 50 == 49:
+            rows[-1] = (gap, *FULL_SCALE[(index // 50) % 3])
     return rows
 
 
@@ -44,6 +51,11 @@ def main():
     rng = random.Random(args.seed)
 
     coefficients = [random_word(rng, rng.choice((16, 13, 10))) for _ in range(PROTOTYPE)]
+
+    # Full-scale coefficients too
+    for number, index in enumerate(range(5, PROTOTYPE, 261)):
+        coefficients[index] = (-32768, 32767)[number % 2]
+
     first = stimulus(rng, args.frames, 8)
 
     # The second period rewrites some coefficients while disabled, then starts from masked history
