@@ -1,64 +1,68 @@
 Integration notes
 =================
 
-The receiver (``aisrx``) is delivered as one flat hard block in sky130hd. Its final netlist
-holds about 114,000 cells, the 14 SRAM macros among them. It runs ``core_clk`` and the four
-lane clocks at 102.4 MHz and ``apb_clk`` at 50 MHz, and uses met1 to met4 for signals and met5
-for power. These notes cover what the chip needs to place, connect and time it. The ports
-themselves are specified in the interface specification, and the README gives the measured
-results against every target.
+The receiver (``aisrx``) is delivered as one flat hard block in sky130hd, with its 14 SRAM
+macros inside. It runs ``core_clk`` and the four lane clocks at 102.4 MHz and ``apb_clk`` at
+50 MHz, and uses met1 to met4 for signals and met5 for power. These notes cover what the chip
+needs to place, connect and time it. The ports themselves are specified in the interface
+specification, and the README gives the measured results against every target.
 
-Figures below come from ``make handoff`` on the current routed layout, run 3 of the layout
-closure record (final DEF with SHA-256 ``506b6824...``). They change with every layout run, so
-check them against the views you receive.
+The figures come from ``make handoff-notes``, which writes them from the routed layout and the
+hand-off views into ``build/handoff/notes/figures.rst``. The tables below were taken from that
+output for the current layout (final DEF with SHA-256 ``531f7497...``, 113,044 instances in the
+hand-off netlist, 197 of them antenna diodes). None of them is final: the layout will be rebuilt,
+and the tables will then be taken again from the generator's output. Check them against the
+views you receive.
 
 Outline and pin sides
 ---------------------
 
-The block is a rectangle of 3166.18 um by 2110.72 um (6.68 mm2, aspect 1.5), with its origin at
-the lower-left corner. It is meant to be placed in orientation N, since the lanes must face the
-sub-converters on the west and the PLL sits at the south-west corner.
+The block is a rectangle of 3166.18 um by 2110.72 um (6.683 mm2, aspect 1.5), with its origin
+at the lower-left corner. It is meant to be placed in orientation N, since the lanes must face
+the sub-converters on the west and the PLL sits at the south-west corner.
 
-Signal pins are 0.8 um by 0.3 um shapes on met3 at the west and east edges, and on met2 at the
-south edge. Coordinates below are the centres of the pin shapes.
+Signal pins are 0.8 um by 0.3 um shapes on met3 at the west and east edges, and 0.14 um by
+0.49 um shapes on met2 at the south edge. The table gives the centres of the pin shapes along
+their edge.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
+     - Pins
      - Edge
      - Layer
      - Span (um)
      - Pitch (um)
-   * - Lanes 0 to 3 (60 pins)
+   * - Lanes 0 to 3
+     - 60
      - west
      - met3
      - y 360.06 to 659.94
      - 4.08
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 44
      - west
      - met3
      - y 704.14 to 821.10
      - 2.72
    * - Message stream (``m_axis_*``)
+     - 35
      - east
      - met3
      - y 443.70 to 513.06
      - 2.04
    * - APB, with ``apb_clk`` and ``apb_rst_n`` among its pins
+     - 87
      - east
      - met3
      - y 975.46 to 1092.42
      - 1.36
-   * - ``core_clk``
+   * - ``core_clk``, ``core_rst_n``
+     - 2
      - south
      - met2
-     - x 370.07
-     -
-   * - ``core_rst_n``
-     - south
-     - met2
-     - x 375.13
+     - x 370.07, 375.13
      -
 
 The GDS carries every pin shape on both the pin and the drawing datatype of its layer, so a chip
@@ -67,10 +71,11 @@ wire that ends on the pin also overlaps metal.
 Lane pin order
 --------------
 
-Each lane enters as a group of 15 pins, lane 0 southmost, with the lane clock and reset in the
+Each lane enters as a group of 15 pins, lane 0 southmost, with the lane reset and clock in the
 middle of the data so that they see the same wire lengths as the data. Every pin is on met3 at
-the west edge (x = 0.40 um). The table gives the y coordinate of each pin in um, read from the
-routed DEF. ``lane_pins.csv`` holds the same order with pin, edge, layer, x and y.
+the west edge (x = 0.40 um). The table gives the y coordinate of each pin centre in um, south to
+north. ``lane_pins.csv`` holds the same order with pin, edge, layer, x and y, and ``make
+handoff`` fails if the routed order differs from this one.
 
 .. list-table::
    :header-rows: 1
@@ -180,64 +185,64 @@ Clocks
 ------
 
 Every clock enters on its own pin and has its own tree inside the block. The table gives the
-mean clock arrival at the block's registers, counted from the pin, at each corner. The timing
-views also carry the earliest and latest tree path of each clock (``min_clock_tree_path`` and
-``max_clock_tree_path``).
+clock arrival at the block's rising-edge registers (the SRAMs aside), counted from the pin with
+the block's input driver and 5% derates, as earliest / latest / mean in ns. The mean is the
+midpoint of each register's early and late arrival, averaged over the registers.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Period (ns)
-     - ss_100C_1v60 (ns)
-     - tt_025C_1v80 (ns)
-     - ff_n40C_1v95 (ns)
-     - Target
+     - Registers
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
    * - ``core_clk``
      - 9.765625
-     - 4.04
-     - 2.24
-     - 1.49
-     - 4.5 ns, skew 0.6 ns
+     - 17,375
+     - 4.04 / 4.99 / 4.44
+     - 2.23 / 2.76 / 2.46
+     - 1.48 / 1.81 / 1.64
    * - ``lane_clk0``
      - 9.765625
-     - 1.84
-     - 1.00
-     - 0.67
-     - 3.5 ns, skew 0.5 ns
+     - 451
+     - 1.69 / 1.99 / 1.84
+     - 0.91 / 1.07 / 0.99
+     - 0.60 / 0.71 / 0.65
    * - ``lane_clk1``
      - 9.765625
-     - 1.38
-     - 0.76
-     - 0.50
-     - 3.5 ns, skew 0.5 ns
+     - 451
+     - 1.72 / 2.07 / 1.88
+     - 0.92 / 1.10 / 1.01
+     - 0.60 / 0.72 / 0.65
    * - ``lane_clk2``
      - 9.765625
-     - 2.06
-     - 1.11
-     - 0.74
-     - 3.5 ns, skew 0.5 ns
+     - 451
+     - 2.13 / 2.66 / 2.35
+     - 1.14 / 1.42 / 1.26
+     - 0.75 / 0.93 / 0.83
    * - ``lane_clk3``
      - 9.765625
-     - 1.42
-     - 0.77
-     - 0.51
-     - 3.5 ns, skew 0.5 ns
+     - 451
+     - 1.50 / 1.84 / 1.66
+     - 0.83 / 0.99 / 0.90
+     - 0.55 / 0.66 / 0.60
    * - ``apb_clk``
      - 20.0
-     - 1.81
-     - 1.01
-     - 0.67
-     - skew 0.8 ns
+     - 88
+     - 1.72 / 1.99 / 1.87
+     - 0.96 / 1.12 / 1.05
+     - 0.63 / 0.74 / 0.69
 
 The lane clocks and ``apb_clk`` are asynchronous to ``core_clk`` and to each other, and every
 crossing between them is inside the block. The chip needs no timing relation between them.
 
 ``core_clk`` and ``apb_clk`` also clock chip logic (the host DMA on the stream and the control
 fabric on APB). Balance the chip's trees so that each of these pins is reached earlier than the
-chip's own sinks by the block's insertion delay, at the slow corner 4.04 ns for ``core_clk`` and
-1.81 ns for ``apb_clk``. A chip tree that ends at the ``core_clk`` pin with zero skew would leave
-the stream about 4 ns late.
+chip's own sinks by the block's mean insertion delay, at the slow corner 4.44 ns for
+``core_clk`` and 1.87 ns for ``apb_clk``. A chip tree that ends at the ``core_clk`` pin with zero
+skew would leave the stream about 4.4 ns late.
 
 In scan shift every clock runs at 25 MHz. There are 21 chains (16 on ``core_clk``, one on each
 lane clock and one on ``apb_clk``), in the order ``scan_in[k]`` to ``scan_out[k]``.
@@ -248,83 +253,172 @@ Port budgets
 The stream and APB budgets are counted from the mean clock arrival at the block's registers, not
 from the clock pin, because the chip's tree is balanced to those registers. The lanes are
 counted from the lane clock at the pin, because each lane's clock and data come from the same
-serial receiver and arrive together.
+serial receiver and arrive together. The table gives the part outside the block, as a timer
+reads it from the hand-off constraints of the functional mode.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
+     - Edge
+     - Clock
      - Counted from
-     - Budget
-   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``
-     - mean ``core_clk`` arrival
-     - 4.9 ns output delay
-   * - ``m_axis_tready``
-     - mean ``core_clk`` arrival
-     - 4.9 ns input delay
-   * - APB inputs
-     - mean ``apb_clk`` arrival
-     - 9 ns input delay
-   * - APB outputs
-     - mean ``apb_clk`` arrival
-     - 10 ns output delay
+     - Outside the block
    * - ``laneN_data``, ``laneN_flag``
-     - ``lane_clkN`` at the pin
+     - west
+     - ``lane_clkN``
+     - clock pin
      - valid from 1.0 ns to 4.0 ns after the rising edge
+   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``
+     - east
+     - ``core_clk``
+     - mean arrival
+     - 4.9 ns output delay, minimum 0
+   * - ``m_axis_tready``
+     - east
+     - ``core_clk``
+     - mean arrival
+     - 4.9 ns input delay, minimum 0
+   * - APB inputs
+     - east
+     - ``apb_clk``
+     - mean arrival
+     - 9.0 ns input delay, minimum 0
+   * - APB outputs
+     - east
+     - ``apb_clk``
+     - mean arrival
+     - 10.0 ns output delay, minimum 0
+   * - ``scan_in[k]``, ``scan_out[k]``
+     - west
+     - the clock of chain k
+     - mean arrival
+     - 4.9 ns, 10 ns in scan shift
 
 Setup uncertainty is 0.3 ns on the 102.4 MHz clocks and 0.6 ns on ``apb_clk``. Hold uncertainty
 is 50 ps. The reset pins are asynchronous and go straight into their synchronizers.
+``apb_paddr[1:0]`` are not read (registers are word aligned), so no path is timed through them.
 
-The timing views give the same ports as seen from the pins. The worst figures of each group are:
+The block's own part comes from the timing views at the smallest slew and load, worst over each
+group, with the worst slack at the group's ports when the hand-off netlist is timed against the
+budgets above (functional mode, in ns):
 
 .. list-table::
    :header-rows: 1
 
-   * - View figure (ns)
+   * - Ports
+     - View figure
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
-   * - Stream outputs, clock to output, latest
-     - 7.39
-     - 4.06
-     - 2.65
-   * - Stream outputs, clock to output, earliest
-     - 5.22
-     - 2.87
-     - 1.89
-   * - ``m_axis_tready``, setup / hold
-     - -0.42 / 2.60
-     - -0.30 / 1.51
-     - -0.25 / 1.03
-   * - APB outputs, clock to output, latest
-     - 7.86
-     - 4.12
-     - 2.56
-   * - APB inputs, setup / hold
-     - 5.62 / 1.00
-     - 2.95 / 0.55
-     - 1.84 / 0.39
-   * - Lane data and flag, setup / hold
-     - 4.53 / 0.40
-     - 2.29 / 0.29
-     - 1.46 / 0.23
+   * - Lane data and flag
+     - setup / hold
+     - 3.28 / 0.19
+     - 1.66 / 0.21
+     - 1.02 / 0.19
+   * -
+     - slack setup / hold
+     - 1.98 / 0.77
+     - 3.71 / 0.74
+     - 4.39 / 0.77
+   * - Stream outputs
+     - clock to output, earliest to latest
+     - 5.68 to 7.30
+     - 3.08 to 3.96
+     - 2.01 to 2.55
+   * -
+     - slack setup / hold
+     - 1.18 / 1.20
+     - 2.76 / 0.59
+     - 3.44 / 0.35
+   * - ``m_axis_tready``
+     - setup / hold
+     - -0.53 / 3.19
+     - -0.38 / 1.79
+     - -0.26 / 1.21
+   * -
+     - slack setup / hold
+     - 0.16 / 1.10
+     - 2.23 / 0.51
+     - 3.04 / 0.29
+   * - APB inputs
+     - setup / hold
+     - 5.03 / 1.06
+     - 2.69 / 0.64
+     - 1.68 / 0.44
+   * -
+     - slack setup / hold
+     - 3.03 / 0.68
+     - 6.40 / 0.31
+     - 7.86 / 0.17
+   * - APB outputs
+     - clock to output, earliest to latest
+     - 4.60 to 7.03
+     - 2.52 to 3.70
+     - 1.62 to 2.32
+   * -
+     - slack setup / hold
+     - 3.33 / 2.69
+     - 6.32 / 1.41
+     - 7.52 / 0.86
 
 For example, at the slow corner the stream must be valid 9.766 - 4.9 - 0.3 = 4.57 ns after the
-mean ``core_clk`` arrival of 4.04 ns, that is 8.61 ns after the edge at the pin. The slow view
-gives 7.39 ns. On a lane, data valid 4.0 ns after the edge plus the 4.53 ns setup at the pin
-makes 8.53 ns, which leaves 1.24 ns of the period for uncertainty and for skew between the
-lane's clock and data wires on the chip. Hold at the lanes needs 0.40 ns against the 1.0 ns at
-which the data may change.
+mean ``core_clk`` arrival of 4.44 ns, that is 9.01 ns after the edge at the pin. The slow view
+gives 7.30 ns at the smallest load, and the timed netlist, with the 15 fF load of the
+constraints, leaves 1.18 ns. On a lane, data valid 4.0 ns after the edge plus the 3.28 ns setup
+at the pin makes 7.28 ns, which leaves 2.19 ns of the period after the 0.3 ns uncertainty for
+skew between the lane's clock and data wires on the chip. Hold at the lanes needs 0.19 ns
+against the 1.0 ns at which the data may change.
 
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS`` (1.8 V), both on met5. Each has 78 straps,
-1.6 um wide, running east to west at a 27.2 um pitch, with ``VDD`` and ``VSS`` 13.6 um apart.
-Below them are met4 straps (1.6 um at 27.14 um) and met1 rails on the cell rows. The SRAM
-rings (``vccd1``, ``vssd1``) are joined to the met4 and met5 straps inside the block, so the
-SRAMs need no supply of their own. In the rows beside the keep-out the straps start at
-x = 351.6 um.
+The block has one supply pair, ``VDD`` and ``VSS`` (1.8 V), whose pins are its met5 straps.
+The met4 straps below them are internal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Direction
+     - Straps
+     - Width (um)
+     - Pitch (um)
+     - Centres (um)
+   * - ``VDD``
+     - met5
+     - east-west
+     - 77
+     - 1.6
+     - 27.20
+     - y 32.64 to 2099.84
+   * - ``VSS``
+     - met5
+     - east-west
+     - 77
+     - 1.6
+     - 27.20
+     - y 19.04 to 2086.24
+   * - ``VDD``
+     - met4
+     - north-south
+     - 116
+     - 1.6
+     - 27.14
+     - x 32.66 to 3153.76
+   * - ``VSS``
+     - met4
+     - north-south
+     - 116
+     - 1.6
+     - 27.14
+     - x 19.09 to 3140.19
+
+``VDD`` and ``VSS`` straps are about 13.6 um apart on either layer. The met5 straps run from x = 5.52
+um to 3160.66 um, except in the rows beside the keep-out, where they start at x = 351.6 um. Below
+the straps are met1 rails on the cell rows. The SRAM rings (``vccd1``, ``vssd1``) are joined to
+the met4 and met5 straps inside the block, so the SRAMs need no supply of their own.
 
 Connect the chip grid to the block's met5 straps at the east and west edges, or run the chip's
 met5 straps on the same pitch so that they continue ours. Note that met5 is the top metal of the
@@ -351,10 +445,8 @@ Hand-off files
 --------------
 
 ``make handoff`` builds the views from the routed layout into ``build/handoff``. It first
-brings the layout up to date (the ``finish`` stage), redoes a view only when the content of its
-inputs changed, and ends with a check that the LEF holds every port and covers each SRAM with
-obstructions on met1 to met4, that the stream clock-to-output of the three timing views differs
-by corner, and that the black-box view has exactly the ports of the final netlist.
+brings the layout up to date (the ``finish`` stage) and redoes a view only when the content of
+its inputs changed.
 
 .. list-table::
    :header-rows: 1
@@ -364,19 +456,62 @@ by corner, and that the black-box view has exactly the ports of the final netlis
    * - ``aisrx.gds``
      - Final layout with the SRAM and standard-cell layouts merged in
    * - ``aisrx.lef``
-     - Abstract: outline, pins with antenna data, merged obstructions on li1 to met5
+     - Abstract: outline, signal pins on met2 and met3 with antenna data, ``VDD`` and ``VSS``
+       on met5, merged obstructions on li1 to met5
    * - ``aisrx.v``
-     - Final netlist, flat, with the scan chains stitched and no fill or tap cells
+     - Final netlist, flat, with the scan chains stitched and the antenna diodes, without fill,
+       decap and tap cells
    * - ``aisrx_ss_100C_1v60.lib``, ``aisrx_tt_025C_1v80.lib``, ``aisrx_ff_n40C_1v95.lib``
      - Timing views of the functional mode, one per corner
    * - ``aisrx_ss_100C_1v60.spef``, ``aisrx_tt_025C_1v80.spef``, ``aisrx_ff_n40C_1v95.spef``
      - Parasitics of the final layout, with the maximum, nominal and minimum RC rules
    * - ``aisrx_func.sdc``, ``aisrx_shift.sdc``
-     - The block's constraints by mode, each in one file, with the reason for every exception
+     - The block's constraints by mode, each in one file that reads nothing else, with the
+       reason for every exception
    * - ``aisrx_blackbox.v``
-     - The ports of ``aisrx`` alone, generated from the RTL top
+     - The ports of ``aisrx`` alone, generated from the RTL top, each with the clock that the
+       constraints time it against (or ``asynchronous`` for the resets)
    * - ``lane_pins.csv``
      - Lane pin order from the routed DEF (pin, edge, layer, x, y in um)
+
+The netlist is written from the final database rather than copied from the flow's netlist,
+because the flow leaves out the antenna diodes, which the SPEF files and the GDS hold. A timer
+that reads the flow's netlist with these SPEF files warns on every diode.
+
+Constraints
+~~~~~~~~~~~
+
+The project's constraints place the port budgets on the mean clock arrival with a helper of the
+sign-off command (``at_mean_arrival``), which the chip team does not have. The hand-off copies
+resolve it. Each clock's budgets refer to the clock pin of one register, the one whose arrival
+is nearest the mean at all three corners, with ``-reference_pin``. A timer then reads the routed
+tree's own latency at whichever corner it times. The copies list the mean and the reference
+register's arrival at every corner in a comment above the references, and on this layout the
+reference lies within 5 ps of the mean at every corner. They also set the clocks propagated,
+since they belong to the routed block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Reference register clock pin
+   * - ``core_clk``
+     - ``u_pfb.hist_stage[7]$_DFF_P_/CLK``
+   * - ``lane_clk0``
+     - ``u_ingress.g_lane[0].u_fifo.g_word[5].word_data[6]$_DFF_P_/CLK``
+   * - ``lane_clk1``
+     - ``u_ingress.g_lane[1].u_fifo.g_word[6].word_data[5]$_DFF_P_/CLK``
+   * - ``lane_clk2``
+     - ``u_ingress.g_lane[2].u_fifo.g_word[22].word_data[7]$_DFF_P_/CLK``
+   * - ``lane_clk3``
+     - ``u_ingress.g_lane[3].u_fifo.g_word[3].word_data[7]$_DFF_P_/CLK``
+   * - ``apb_clk``
+     - ``u_apb_slave.prdata[14]$_DFFE_PP_/CLK``
+
+The register names change with every layout. Read them from the copies you receive.
+
+Timing views
+~~~~~~~~~~~~
 
 Each timing view is written in a session that has only that corner's library loaded, because
 with several corners loaded every view gets the slow corner's clock-to-output. The views are
@@ -384,24 +519,93 @@ written from the functional constraints without ``set_driving_cell``, which woul
 slow buffer's delay into every input arc. They keep the block's 5% on-chip variation, and hold
 ``scan_en`` and ``test_mode`` at 0.
 
+The clock arrivals in the Clocks section count the constraints' input driver
+(``sky130_fd_sc_hd__buf_4``) at each clock pin, as the sign-off does, and the views leave it
+out, so that the chip's timer adds the delay of its own driver. At ss the driver adds 0.15 ns to
+0.44 ns to the mean arrival, depending on the clock.
+
 The SRAMs have a typical Liberty view only. It is used at every corner with twice the cell
 derate, so every figure of the slow and fast views that passes through an SRAM is an estimate.
 
-The two SDC files still source the sign-off command's SDC helper for ``at_mean_arrival``, which
-places the port budgets on the mean clock arrival. A timer that reads them needs that file.
-Where no clock tree has been built, it leaves the ports on the ideal clock.
+Checks
+~~~~~~
 
-``apb_paddr[1:0]`` are not read (registers are word aligned), so their LEF pins have no antenna
-gate area.
+``make handoff`` ends with two checks, and fails if either does.
+
+The hand-off check compares the folder with the routed DEF and the constraints:
+
+- every file is present, and no other,
+- the GDS has one top cell with the DEF's outline and SRAMs, and a label on a pin and a drawing
+  shape for every port,
+- the LEF has every port, with signal pins on met1 to met4 and ``VDD`` and ``VSS`` on met5, and
+  covers each SRAM with obstructions on met1 to met4,
+- the netlist and the black box have the DEF's ports, and the black box names a clock for
+  every port,
+- each timing view comes from a session that read its own corner's library alone, and the
+  stream clock-to-output differs by corner,
+- the three SPEF files have the same nets, with the capacitance falling from slow to fast,
+- each SDC copy sources nothing, names no outside path, has a reference register for every clock
+  and keeps the constraints' reason above every exception,
+- the lane pins are in the specified order.
+
+The hand-off timing (``make handoff-sta``) reads each SDC copy in OpenSTA with the hand-off
+netlist, SPEF and timing view of one corner and the kit's cell and SRAM Liberty, and refuses to
+open any other file. Any warning or error fails it, because OpenSTA reports a constraint that
+matches nothing as a warning and reads on. On this layout every copy reads clean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Worst setup slack (ns)
+     - Worst hold slack (ns)
+     - Unconstrained endpoints
+   * - func
+     - ss_100C_1v60
+     - -0.125
+     - 0.460
+     - 6
+   * - func
+     - tt_025C_1v80
+     - 2.210
+     - 0.211
+     - 6
+   * - func
+     - ff_n40C_1v95
+     - 3.018
+     - 0.118
+     - 6
+   * - shift
+     - ss_100C_1v60
+     - 0.678
+     - 0.460
+     - 0
+   * - shift
+     - tt_025C_1v80
+     - 2.873
+     - 0.211
+     - 0
+   * - shift
+     - ff_n40C_1v95
+     - 3.802
+     - 0.118
+     - 0
+
+The six unconstrained endpoints of the functional mode are the D pins of the reset
+synchronizers' first stages. The constraints bound their setup with ``set_max_delay`` and leave
+out hold on purpose, because the reset pins are asynchronous.
 
 What is not closed
 ------------------
 
-The block is not signed off. On this layout the sign-off timing checks pass (setup +0.048 ns at
-ss, hold +0.087 ns at ff), but slew is still over its limit on 100 pins at ss and capacitance on
-2, and the whole sign-off, with DRC, LVS and IR drop, has not been run on it. The slow view
-built here reads a minimum period of 9.93 ns for ``core_clk``, above the 9.766 ns period, where
-sign-off reads positive slack. The view is extracted with the maximum RC rules, and the
-difference has not been traced yet. A chip timer that checks the view's minimum period will
-flag it. There is no timing view of the scan shift mode yet. The
-README gives the current figures against every target and the open items.
+The block is not signed off, and the README lists the open items with their figures. For the
+hand-off, these remain open:
+
+- The hand-off SPEF files come from the layout tool's extraction, and the sign-off extracts its
+  own. On this layout the hand-off timing gives -0.125 ns of setup at ss in the functional mode,
+  where the last whole sign-off, on the same layout, gives -0.093 ns. The slow view's minimum
+  period for ``core_clk`` (9.89 ns against the 9.766 ns period) agrees with the hand-off figure.
+  A chip timer that checks the view's minimum period will flag it.
+- There is no timing view of the scan shift mode yet. The shift SDC copy is read and timed on the
+  netlist only.

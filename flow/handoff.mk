@@ -6,48 +6,55 @@ HANDOFF := $(abspath build/handoff)
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES := func shift
 HANDOFF_CELL_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+HANDOFF_NOTES := $(HANDOFF)/notes
 
 # RC rules by corner: the slow view takes the maximum, the fast view the minimum
 handoff_rc = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(if $(filter ss_%,$(1)),max,$(if $(filter ff_%,$(1)),min,nom)).calibre
 
-HANDOFF_DONE := $(addprefix $(HANDOFF_WORK)/,copies.done constraints.done blackbox.done lane_pins.done lef.done) \
-    $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/%.done)
+HANDOFF_STA_RUNS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(mode)_%))
+HANDOFF_DONE := $(addprefix $(HANDOFF_WORK)/,copies.done views_sdc.done blackbox.done lane_pins.done lef.done \
+    clock_arrival.done constraints.done) $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/%.done) \
+    $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/%_arrivals.done)
 
-.PHONY: handoff
-.NOTPARALLEL: handoff
+.PHONY: handoff handoff-sta handoff-notes
+.NOTPARALLEL: handoff handoff-sta
 
-handoff: finish $(HANDOFF_DONE) $(HANDOFF_WORK)/check.done
+handoff: finish $(HANDOFF_DONE) $(HANDOFF_WORK)/check.done $(HANDOFF_STA_RUNS:%=$(HANDOFF_WORK)/sta_%.done)
+	@cat $(HANDOFF_STA_RUNS:%=$(HANDOFF_WORK)/sta_%.rpt) | grep '^handoff-sta '
 
-# GDS and netlist as routed
+# GDS as routed
 $(HANDOFF_WORK)/copies.key: FORCE $(STAMPS)/finish.done
-	$(call content_key,$@,$(STAMPS)/finish.done $(RESULTS)/6_final.v,)
+	$(call content_key,$@,$(STAMPS)/finish.done,)
 
 $(HANDOFF_WORK)/copies.done: $(HANDOFF_WORK)/copies.key
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/aisrx.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/aisrx.v
-	cd $(HANDOFF) && sha256sum aisrx.gds aisrx.v > $@
+	cd $(HANDOFF) && sha256sum aisrx.gds > $@
 
-# Constraints by mode, each in one file, and the functional file for the timing views.
-# The views leave out set_driving_cell, which would add the slow buffer's delay to every input arc.
-$(HANDOFF_WORK)/constraints.key: FORCE
+# Functional constraints for the timing views, without set_driving_cell, which would add the
+# slow buffer's delay to every input arc. They still source the sign-off helper, which measures
+# the mean clock arrival in each corner's session.
+$(HANDOFF_WORK)/views_sdc.key: FORCE
 	$(call content_key,$@,$(sort $(wildcard constraints/*.sdc)) scripts/flatten_sdc.tcl,)
 
-$(HANDOFF_WORK)/constraints.done: $(HANDOFF_WORK)/constraints.key
-	tclsh scripts/flatten_sdc.tcl constraints/func.sdc $(HANDOFF)/aisrx_func.sdc
-	tclsh scripts/flatten_sdc.tcl constraints/shift.sdc $(HANDOFF)/aisrx_shift.sdc
+$(HANDOFF_WORK)/views_sdc.done: $(HANDOFF_WORK)/views_sdc.key
 	tclsh scripts/flatten_sdc.tcl constraints/func.sdc $(HANDOFF_WORK)/func_views.sdc '^\s*set_driving_cell\s'
-	cd $(HANDOFF) && sha256sum aisrx_func.sdc aisrx_shift.sdc work/func_views.sdc > $@
+	cd $(HANDOFF) && sha256sum work/func_views.sdc > $@
 
-# Port-only view of the receiver
-$(HANDOFF_WORK)/blackbox.key: FORCE
-	$(call content_key,$@,rtl/aisrx.sv rtl/aisrx_pkg.sv scripts/blackbox.py,)
+# Port-only view of the receiver, with the clock of each port from the functional constraints
+# as the typical corner's session read them
+HANDOFF_APPLIED_SDC := $(HANDOFF_WORK)/$(word 2,$(HANDOFF_CORNERS))_applied.sdc
+
+$(HANDOFF_WORK)/blackbox.key: FORCE $(HANDOFF_WORK)/$(word 2,$(HANDOFF_CORNERS))_arrivals.done
+	$(call content_key,$@,rtl/aisrx.sv rtl/aisrx_pkg.sv scripts/blackbox.py $(HANDOFF_APPLIED_SDC),)
 
 $(HANDOFF_WORK)/blackbox.done: $(HANDOFF_WORK)/blackbox.key
-	$(PYTHON) scripts/blackbox.py --top aisrx --package rtl/aisrx_pkg.sv rtl/aisrx.sv $(HANDOFF)/aisrx_blackbox.v
+	$(PYTHON) scripts/blackbox.py --top aisrx --package rtl/aisrx_pkg.sv --clocks $(HANDOFF_APPLIED_SDC) \
+	    rtl/aisrx.sv $(HANDOFF)/aisrx_blackbox.v
 	cd $(HANDOFF) && sha256sum aisrx_blackbox.v > $@
 
-# Lane pin order as routed
+# Lane pin order as routed, checked against the order of the specification
 $(HANDOFF_WORK)/lane_pins.key: FORCE $(STAMPS)/finish.done
 	$(call content_key,$@,$(STAMPS)/finish.done scripts/lane_pins.py,)
 
@@ -65,37 +72,102 @@ define handoff_session
 	    echo "handoff $(1): $$(( $$(date +%s) - start )) s"
 endef
 
-# Abstract
+# Abstract, and the netlist with the antenna diodes that the parasitics name. The flow's own
+# 6_final.v leaves the diodes out, so a timer that reads it with these SPEF files warns on them.
 $(HANDOFF_WORK)/lef.key: FORCE $(STAMPS)/finish.done
 	$(call content_key,$@,$(STAMPS)/finish.done flow/handoff.tcl tools/tools.mk,)
 
 $(HANDOFF_WORK)/lef.done: $(HANDOFF_WORK)/lef.key
 	$(call handoff_session,lef,$(HANDOFF_WORK)/lef.log,)
-	cd $(HANDOFF) && sha256sum aisrx.lef > $@
+	cd $(HANDOFF) && sha256sum aisrx.lef aisrx.v > $@
 
-# Parasitics and timing view, one session a corner
-handoff_corner_inputs = $(STAMPS)/finish.done $(HANDOFF_WORK)/constraints.done flow/handoff.tcl tools/tools.mk \
+# Parasitics and timing view, one session a corner with that corner's cell library alone
+handoff_corner_inputs = $(STAMPS)/finish.done $(HANDOFF_WORK)/views_sdc.done flow/handoff.tcl tools/tools.mk \
     $(KIT_DIR)/$(SRAM).lib $(HANDOFF_CELL_LIBS)/sky130_fd_sc_hd__$(1).lib $(call handoff_rc,$(1))
 handoff_corner_env = PDK_ROOT=$(PDK_ROOT) KIT_DIR=$(KIT_DIR) RC_RULES=$(call handoff_rc,$(1)) \
     VIEW_SDC=$(HANDOFF_WORK)/func_views.sdc
 
 $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/%.key): $(HANDOFF_WORK)/%.key: FORCE $(STAMPS)/finish.done \
-    $(HANDOFF_WORK)/constraints.done $(KIT_DIR)/$(SRAM).lib
+    $(HANDOFF_WORK)/views_sdc.done $(KIT_DIR)/$(SRAM).lib
 	$(call content_key,$@,$(call handoff_corner_inputs,$*),$*)
 
 $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/%.done): $(HANDOFF_WORK)/%.done: $(HANDOFF_WORK)/%.key
 	$(call handoff_session,$*,$(HANDOFF_WORK)/$*.log,$(call handoff_corner_env,$*))
-	grep '^clock_arrival' $(HANDOFF_WORK)/$*.log > $(HANDOFF_WORK)/$*_clock_arrival.txt
 	cd $(HANDOFF) && sha256sum aisrx_$*.lib aisrx_$*.spef > $@
 
-# Views against the routed DEF and the final netlist
+# Clock arrival at every register, one session a corner, under the whole functional constraints
+$(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/%_arrivals.key): $(HANDOFF_WORK)/%_arrivals.key: FORCE $(HANDOFF_WORK)/%.done
+	$(call content_key,$@,$(HANDOFF_WORK)/$*.done $(sort $(wildcard constraints/*.sdc)) flow/handoff.tcl,$*)
+
+$(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/%_arrivals.done): $(HANDOFF_WORK)/%_arrivals.done: $(HANDOFF_WORK)/%_arrivals.key
+	$(call handoff_session,arrivals,$(HANDOFF_WORK)/$*_arrivals.log,PDK_ROOT=$(PDK_ROOT) KIT_DIR=$(KIT_DIR) \
+	    CORNER=$* ARRIVAL_SDC=$(abspath constraints/func.sdc) ARRIVALS=$(HANDOFF_WORK)/$*_arrivals.tsv \
+	    APPLIED_SDC=$(HANDOFF_WORK)/$*_applied.sdc)
+	grep '^clock_arrival' $(HANDOFF_WORK)/$*_arrivals.log > $(HANDOFF_WORK)/$*_clock_arrival.txt
+	cd $(HANDOFF) && sha256sum work/$*_arrivals.tsv work/$*_applied.sdc > $@
+
+# Clock insertion by tree and corner, with the reference register of each clock
+$(HANDOFF_WORK)/clock_arrival.key: FORCE $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/%_arrivals.done)
+	$(call content_key,$@,$(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/%_arrivals.done) scripts/clock_references.py,)
+
+$(HANDOFF_WORK)/clock_arrival.done: $(HANDOFF_WORK)/clock_arrival.key
+	$(PYTHON) scripts/clock_references.py $(foreach corner,$(HANDOFF_CORNERS),\
+	    --corner $(corner)=$(HANDOFF_WORK)/$(corner)_arrivals.tsv) $(HANDOFF_WORK)/clock_arrival.tsv
+	cd $(HANDOFF) && sha256sum work/clock_arrival.tsv > $@
+
+# Constraints by mode, each in one file that reads without the sign-off helper
+$(HANDOFF_WORK)/constraints.key: FORCE $(HANDOFF_WORK)/clock_arrival.done
+	$(call content_key,$@,$(sort $(wildcard constraints/*.sdc)) scripts/flatten_sdc.tcl $(HANDOFF_WORK)/clock_arrival.done,)
+
+$(HANDOFF_WORK)/constraints.done: $(HANDOFF_WORK)/constraints.key
+	$(foreach mode,$(HANDOFF_MODES),tclsh scripts/flatten_sdc.tcl -references $(HANDOFF_WORK)/clock_arrival.tsv \
+	    constraints/$(mode).sdc $(HANDOFF)/aisrx_$(mode).sdc &&) true
+	cd $(HANDOFF) && sha256sum $(HANDOFF_MODES:%=aisrx_%.sdc) > $@
+
+# Views against the routed DEF, the final netlist and each other
+HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py --def $(RESULTS)/6_final.def --sram-lef $(KIT_DIR)/$(SRAM).lef \
+    --corners $(HANDOFF_CORNERS)
+
 $(HANDOFF_WORK)/check.key: FORCE $(HANDOFF_DONE)
-	$(call content_key,$@,$(HANDOFF_DONE) $(KIT_DIR)/$(SRAM).lef scripts/check_handoff.py,)
+	$(call content_key,$@,$(HANDOFF_DONE) $(KIT_DIR)/$(SRAM).lef scripts/check_handoff.py scripts/lane_pins.py,)
 
 $(HANDOFF_WORK)/check.done: $(HANDOFF_WORK)/check.key
-	$(PYTHON) scripts/check_handoff.py --def $(RESULTS)/6_final.def --netlist $(HANDOFF)/aisrx.v \
-	    --sram-lef $(KIT_DIR)/$(SRAM).lef --lef $(HANDOFF)/aisrx.lef --blackbox $(HANDOFF)/aisrx_blackbox.v \
-	    --slow $(HANDOFF)/aisrx_ss_100C_1v60.lib --typical $(HANDOFF)/aisrx_tt_025C_1v80.lib \
-	    --fast $(HANDOFF)/aisrx_ff_n40C_1v95.lib > $(HANDOFF_WORK)/check.log 2>&1; \
+	$(HANDOFF_CHECK) $(HANDOFF) > $(HANDOFF_WORK)/check.log 2>&1; \
 	    status=$$?; cat $(HANDOFF_WORK)/check.log; exit $$status
 	cp $< $@
+
+# Each SDC copy read and timed in OpenSTA with the hand-off netlist, SPEF and Liberty and the
+# kit's libraries alone, one session a mode and corner. Any warning or error fails the run,
+# because read_sdc reports a line that matches nothing as a warning and goes on.
+# $(1) mode, $(2) corner
+define handoff_sta_run
+$(HANDOFF_WORK)/sta_$(1)_$(2).key: FORCE $(HANDOFF_WORK)/check.done
+	$$(call content_key,$$@,$(HANDOFF_WORK)/check.done scripts/handoff_sta.tcl,)
+
+$(HANDOFF_WORK)/sta_$(1)_$(2).done: $(HANDOFF_WORK)/sta_$(1)_$(2).key
+	$$(call handoff_sta,$(HANDOFF),$(1),$(2),$(HANDOFF_WORK)/sta_$(1)_$(2))
+	cp $$< $$@
+endef
+
+# $(1) hand-off folder, $(2) mode, $(3) corner, $(4) output stem (.log, .rpt, .sdc, _ports.tsv)
+define handoff_sta
+	@start=$$(date +%s); rm -f $(4).rpt; \
+	    HANDOFF_DIR=$(1) MODE=$(2) CORNER=$(3) OUTPUT=$(4) PDK_ROOT=$(PDK_ROOT) \
+	    sta -no_init -no_splash -exit -threads $(HANDOFF_THREADS) scripts/handoff_sta.tcl > $(4).log 2>&1; status=$$?; \
+	    problems=$$(grep -cE '^(Warning|Error)' $(4).log); \
+	    grep -E '^(Warning|Error)' $(4).log | head -10; \
+	    if [ $$status -ne 0 ] || [ $$problems -ne 0 ] || [ ! -s $(4).rpt ]; then \
+	        echo "handoff-sta $(2) $(3): FAIL (exit $$status, $$problems warnings and errors, log $(4).log)"; exit 1; \
+	    fi; \
+	    echo "handoff-sta $(2) $(3): $$(( $$(date +%s) - start )) s"
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sta_run,$(mode),$(corner)))))
+
+handoff-sta: $(HANDOFF_STA_RUNS:%=$(HANDOFF_WORK)/sta_%.done)
+	@cat $(HANDOFF_STA_RUNS:%=$(HANDOFF_WORK)/sta_%.rpt)
+
+# Figures for the integration notes, from the views of the last hand-off
+handoff-notes: $(HANDOFF_STA_RUNS:%=$(HANDOFF_WORK)/sta_%.done)
+	$(PYTHON) scripts/handoff_notes.py --def $(RESULTS)/6_final.def --corners $(HANDOFF_CORNERS) \
+	    $(HANDOFF) $(HANDOFF_NOTES)

@@ -1,4 +1,5 @@
-# Hand-off views of the routed block: the abstract, or one corner's parasitics and timing view
+# Hand-off views of the routed block: the abstract and netlist, one corner's parasitics and timing
+# view, or one corner's clock arrival at the registers
 
 set results_dir $::env(RESULTS_DIR)
 set handoff_dir $::env(HANDOFF_DIR)
@@ -6,19 +7,64 @@ set view $::env(HANDOFF_VIEW)
 
 read_db $results_dir/6_final.odb
 
-# Abstract
+# Abstract and netlist. The netlist keeps the antenna diodes, which the parasitics and the GDS
+# hold, and leaves out the cells without a signal pin (fill, decap, taps).
 if {$view eq "lef"} {
     write_abstract_lef $handoff_dir/aisrx.lef
+    set physical {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set signal 0
+            foreach mterm [$master getMTerms] {
+                if {[$mterm getSigType] ni {POWER GROUND}} {
+                    set signal 1
+                }
+            }
+            if {!$signal} {
+                lappend physical [$master getName]
+            }
+        }
+    }
+    write_verilog -remove_cells $physical $handoff_dir/aisrx.v
     exit
 }
 
-# Timing view of one corner. Only that corner's library is loaded, because with several corners
-# in one session every view gets the slow corner's clock-to-output.
-set corner $view
+# One corner's library alone, because with several corners in one session every view gets the
+# slow corner's clock-to-output
+set corner [expr {$view eq "arrivals" ? $::env(CORNER) : $view}]
 set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set sram sky130_sram_2kbyte_1rw1r_32x512_8
 read_liberty $cell_lib_dir/sky130_fd_sc_hd__$corner.lib
 read_liberty $::env(KIT_DIR)/$sram.lib
+
+# Clock arrival at every rising-edge register, macros aside, under the whole functional
+# constraints. Unlike the timing view, this counts the input drivers, which delay the clock pins
+# as in sign-off. The hand-off constraints take their reference registers from these tables, and
+# the black box its clock of each port from the constraints as read.
+if {$view eq "arrivals"} {
+    read_spef $handoff_dir/aisrx_$corner.spef
+    set ::clock_tree_built 1
+    read_sdc $::env(ARRIVAL_SDC)
+    set_propagated_clock [all_clocks]
+    write_sdc $::env(APPLIED_SDC)
+    set table [open $::env(ARRIVALS) w]
+    puts $table "clock\tpin\tearly\tlate"
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        foreach pin [all_registers -rise_clock $name -edge_triggered -clock_pins] {
+            if {[get_property [get_cells -of_objects $pin] is_macro]} {
+                continue
+            }
+            puts $table [join [list $name [get_full_name $pin] \
+                [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]] \t]
+        }
+    }
+    close $table
+    foreach clock {core_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3 apb_clk} {
+        puts [format "clock_arrival %s %s %.3f" $corner $clock [mean_clock_arrival $clock]]
+    }
+    exit
+}
 
 # Parasitics with the corner's own RC rules
 define_process_corner -ext_model_index 0 $corner
@@ -31,10 +77,4 @@ read_spef $handoff_dir/aisrx_$corner.spef
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-
-# Mean clock arrival at the registers, which the port budgets count from
-foreach clock {core_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3 apb_clk} {
-    puts [format "clock_arrival %s %s %.3f" $corner $clock [mean_clock_arrival $clock]]
-}
-
 write_timing_model -library_name aisrx_$corner -cell_name aisrx $handoff_dir/aisrx_$corner.lib
