@@ -1,4 +1,5 @@
-# Before the clock tree: the core_clk trunk from the south pin to the die centre
+# Before the clock tree: clock gate copies by region, and the core_clk trunk from the south pin
+# to the spine
 
 source [file join [file dirname [info script]] outline.tcl]
 set plan [outline::compute]
@@ -8,6 +9,7 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source [file join [file dirname [info script]] clock_gates.tcl]
 
 # The trunk is built from clkinv_16 rather than clkbuf_16. An inverter stage takes about 0.3 ns
 # at the slow corner on 770 um of wire, a buffer stage 0.45 ns. The trunk and root are four
@@ -32,21 +34,16 @@ proc add_driver {name x y input_net} {
     return $net
 }
 
-# Root in the column gap nearest the die centre, on the middle of the spine
-lassign [dict get $plan core] core_x1 core_y1
-lassign [dict get $plan die] die_x1 die_y1 die_x2
-set sram_width [lindex [dict get $plan sram] 0]
+# Root on the middle of the spine, at the x where the way to the far end of the north channel
+# equals the way to the top of the west strip. Those are the sinks farthest from the root, so the
+# tree below the root is as short as the outline allows. At the die centre the west strip's top
+# was 360 um farther from the root than any other sink.
+lassign [dict get $plan core] core_x1 core_y1 core_x2 core_y2
 lassign [dict get $plan channels spine] spine_bottom spine_top
-set north_x [lindex [lindex [dict get $plan rows] 0] 3]
-set die_centre_x [expr {($die_x1 + $die_x2) / 2.0}]
-set centre_x ""
-for {set index 1} {$index < 4} {incr index} {
-    set gap_x [expr {$north_x + $index * $sram_width + ($index - 0.5) * $outline::column_gap}]
-    if {$centre_x eq "" || abs($gap_x - $die_centre_x) < abs($centre_x - $die_centre_x)} {
-        set centre_x $gap_x
-    }
-}
+lassign [dict get $plan channels B] north_bottom north_top
 set centre_y [expr {($spine_bottom + $spine_top) / 2.0}]
+set north_y [expr {($north_bottom + $north_top) / 2.0}]
+set centre_x [expr {($core_x2 + ($north_y - $centre_y) - ($core_y2 - $centre_y)) / 2.0}]
 
 # Trunk: from the pin north along the front end's east side to the spine, then east to the
 # centre, three inverters on equal segments
@@ -92,9 +89,8 @@ foreach net $distribution_nets {
     set_dont_touch [get_nets [$net getName]]
 }
 
-# Trunk wires at double spacing on met3 and met4, the clock layers. The width stays single,
-# since each stage is limited by the load it drives rather than by wire resistance.
-create_ndr -name clock_trunk -spacing {met3:met4 *2}
+# Trunk wires at double width and spacing on met3 and met4, the clock layers
+create_ndr -name clock_trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
 foreach net $distribution_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }

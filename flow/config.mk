@@ -74,6 +74,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 0.15
 
+# Repairs fix slew to 30% under the limit. Extraction after routing reads nets that detour round
+# an SRAM row up to a fifth slower than the estimates that repair times them on.
+export SLEW_MARGIN = 30
+
 # Global route. Antennas are repaired in the hook with a margin, in place of the stage's own pass.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl

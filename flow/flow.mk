@@ -92,8 +92,8 @@ floorplan: $(STAMPS)/floorplan.done
 
 # Placement: global and detailed placement, repair, then a DEF for the open tools and sign-off
 PLACE_INPUTS = $(STAMPS)/floorplan.done flow/config.mk flow/layers.tcl flow/write_def.tcl \
-    flow/global_place.tcl flow/read_registers.tcl flow/scan_stitch.tcl flow/detail_place.tcl \
-    flow/fence_join.tcl flow/place_repair.tcl flow/reset_tree.tcl flow/report_place.tcl tools/tools.mk
+    flow/global_place.tcl flow/mac_pull.tcl flow/read_registers.tcl flow/scan_stitch.tcl flow/detail_place.tcl \
+    flow/fence_join.tcl flow/place_repair.tcl flow/reset_tree.tcl flow/outline.tcl flow/report_place.tcl tools/tools.mk
 
 $(STAMPS)/place.key: FORCE $(STAMPS)/floorplan.done
 	$(call content_key,$@,$(PLACE_INPUTS),)
@@ -134,7 +134,7 @@ define layout_stage
 endef
 
 # Clock tree: trunk, trees, port budgets against the tree, setup and hold repair
-CTS_INPUTS = $(STAMPS)/place.done flow/config.mk flow/outline.tcl flow/clock_tree.tcl \
+CTS_INPUTS = $(STAMPS)/place.done flow/config.mk flow/outline.tcl flow/clock_tree.tcl flow/clock_gates.tcl \
     flow/cts_repair.tcl flow/report_clocks.tcl flow/detail_place.tcl $(wildcard constraints/*.sdc) tools/tools.mk tools/layout.mk
 
 $(STAMPS)/cts.key: FORCE $(STAMPS)/place.done

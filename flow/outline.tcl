@@ -12,6 +12,7 @@ namespace eval outline {
     variable aspect 1.5
     variable max_area_mm2 7.0
     variable utilization 0.55
+    variable frozen_scale 1.14
 
     # Cell area comes from the synthesized netlist, read once per synthesis into this file
     variable synth_dir [expr {[info exists ::env(SYNTH_DIR)] ? $::env(SYNTH_DIR) : [file join $flow_dir .. build synth]}]
@@ -229,29 +230,60 @@ proc outline::layout {scale} {
                               B [list [expr {$y1 + $height}] $x1]]]
 }
 
-# The smallest layout whose rows hold the cells at the planned utilization: the channels keep
-# their planned widths at least and grow together, the die follows at its aspect ratio
+# The outline was frozen at RTL freeze as the smallest layout whose rows held the cells at the
+# planned utilization (channel scale 1.14, 3,166.18 x 2,110.72 um). The netlist must still fit
+# its rows at that utilization.
 proc outline::compute {} {
     variable max_area_mm2
     variable utilization
     variable repair_growth
     variable tap_share
+    variable frozen_scale
 
     set cell_area_mm2 [expr {[cell_area_mm2] * (1 + $repair_growth) + [scan_area_mm2]}]
     set needed [expr {$cell_area_mm2 * 1e6 / ($utilization - $tap_share)}]
-    set scale 1.0
-    set plan [layout $scale]
-    while {[dict get $plan row_area] < $needed} {
-        set scale [expr {$scale + 0.01}]
-        set plan [layout $scale]
+    set plan [layout $frozen_scale]
+    if {[dict get $plan row_area] < $needed} {
+        error [format "outline: %.2f mm2 of cells need %.3f mm2 of rows at %.0f%%, and the frozen outline has %.3f" \
+            $cell_area_mm2 [expr {$needed / 1e6}] [expr {100 * $utilization}] [expr {[dict get $plan row_area] / 1e6}]]
     }
     lassign [dict get $plan die] x1 y1 x2 y2
     set area [expr {($x2 - $x1) * ($y2 - $y1) / 1e6}]
     if {$area > $max_area_mm2} {
-        error [format "outline: die %.3f mm2 exceeds %.1f mm2 for %.2f mm2 of cells at %.0f%%" \
-            $area $max_area_mm2 $cell_area_mm2 [expr {100 * $utilization}]]
+        error [format "outline: die %.3f mm2 exceeds %.1f mm2" $area $max_area_mm2]
     }
     return $plan
+}
+
+# Region of a point: a logic channel between SRAM rows (A, spine, B), the front end south of the
+# spine and west of the south rows, or the strip west of the north rows. A point inside an SRAM
+# row, such as a column gap, belongs to the nearer channel.
+proc outline::region {plan x y} {
+    lassign [dict get $plan channels A] a_bottom a_top
+    lassign [dict get $plan channels spine] spine_bottom spine_top
+    lassign [dict get $plan channels B] b_bottom b_top
+    set north_x [lindex [lindex [dict get $plan rows] 0] 3]
+    set south_x [lindex [lindex [dict get $plan rows] 2] 3]
+    if {$x < $south_x && $y < $spine_bottom} {
+        return front
+    }
+    foreach {name bottom top} [list A $a_bottom $a_top spine $spine_bottom $spine_top B $b_bottom $b_top] {
+        if {$y >= $bottom && $y <= $top} {
+            return $name
+        }
+    }
+    if {$x < $north_x} {
+        return strip
+    }
+    set nearest ""
+    foreach {name bottom top} [list A $a_bottom $a_top spine $spine_bottom $spine_top B $b_bottom $b_top] {
+        set distance [expr {$y < $bottom ? $bottom - $y : $y - $top}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $name
+            set nearest_distance $distance
+        }
+    }
+    return $nearest
 }
 
 if {[info exists argv0] && [file normalize $argv0] eq [file normalize [info script]]} {

@@ -1,10 +1,15 @@
 # Buffer tree for the core reset, built by location after the placement repair and kept from
 # later repairs. Repair had strung the reset into chains of about 20 buffers, which missed
-# recovery at the far registers.
+# recovery at the far registers. Each logic channel between the SRAM rows and the west part of
+# the core gets a subtree of its own, so that no branch below the top crosses an SRAM row. Plain
+# bisection had put buffers between two channels, and their nets detoured round the rows through
+# the column gaps, over the slew limit.
 
 # The flow sources this file inside a procedure, so the values that the procedures share are
 # declared global
-global block db dbu leaf_size
+global block db dbu leaf_size plan
+source [file join [file dirname [info script]] outline.tcl]
+set plan [outline::compute]
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -74,6 +79,30 @@ proc build_level {iterms prefix depth} {
     return [$buffer findITerm A]
 }
 
+# Region that holds a pin: a channel, the front end or the west strip
+proc pin_region {iterm} {
+    global plan
+    return [outline::region $plan {*}[pin_location $iterm]]
+}
+
+# A strong buffer at the centroid of the given input pins, driving them all
+proc drive_pins {iterms prefix} {
+    global block dbu db tree_cells tree_nets
+    set name ${prefix}_[llength $tree_cells]
+    set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_16] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm X] connect $net
+    foreach iterm $iterms {
+        $iterm connect $net
+    }
+    lassign [centroid $iterms] x y
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    lappend tree_cells $name
+    lappend tree_nets ${name}_net
+    return [$buffer findITerm A]
+}
+
 # Takes out the repair buffers below a net and builds the tree in their place. Only reset and
 # set pins hang on the tree. Other loads, such as the first stage of the APB side's reset
 # synchronizer, which has a 5 ns crossing budget, go back on the source net for repair.
@@ -116,8 +145,16 @@ proc rebuild_tree {source prefix} {
     }
     set tree_cells {}
     set tree_nets {}
-    set depth [expr {max(0, int(ceil(log(double([llength $reset_pins]) / $leaf_size) / log(4.0))))}]
-    [build_level $reset_pins $prefix $depth] connect $source
+    set regions [dict create]
+    foreach iterm $reset_pins {
+        dict lappend regions [pin_region $iterm] $iterm
+    }
+    set region_inputs {}
+    dict for {region pins} $regions {
+        set depth [expr {max(0, int(ceil(log(double([llength $pins]) / $leaf_size) / log(4.0))))}]
+        lappend region_inputs [build_level $pins ${prefix}_$region $depth]
+    }
+    [drive_pins $region_inputs $prefix] connect $source
     utl::info FLW 908 "[$source getName]: [llength $reset_pins] reset pins under [llength $tree_cells] buffers"
     return [list $tree_cells $tree_nets]
 }
