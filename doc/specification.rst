@@ -318,15 +318,34 @@ east edge beside channel A and the APB pins beside the spine, with ``apb_clk`` a
 Clock trees
 -----------
 
-``core_clk`` runs from its south pin on a trunk of four ``clkinv_16`` stages, about 770 um apart,
-north to the middle of the spine and then east to the centre column gap, where the last stage is
-the root of one balanced tree over all 17,389 sinks, the 14 SRAM clock pins included. The trunk
-nets have double spacing on met3 and met4 and are kept from repairs. Clock gates are copied near
-their registers where those lie far apart, so no gate puts a deep tree behind itself. The lane
-trees stay inside the ingress fence and the APB tree at the east edge. The core reset gets a
-located buffer tree of its own after placement repair, also kept from later repairs.
+``core_clk`` runs from its south pin on a trunk of four ``clkinv_16`` stages, north along the
+front end's east side and east along the spine. The last stage is the root of one balanced tree
+over all sinks, the 14 SRAM clock pins included. The root stands on the middle of the spine at
+x = 1,333 um, where the way to the east end of channel B equals the way to the top of the west
+strip. Those two groups of sinks are the farthest from any point of the spine, so this place
+gives the shortest tree below the root. At the die centre, where the root stood before, the top
+of the west strip was 360 um farther from the root than any other sink. The trunk nets are
+double width and double spacing on met3 and met4 and are kept from repairs.
 
-The insertion and skew of each tree are given in the README with the run that measured them.
+Before the tree is built, every clock gate whose registers lie in more than one region (channel
+A, the spine, channel B, the front end or the west strip) gets a copy for each region, at the
+centre of that region's registers. A gated net that spanned two channels was routed round an
+SRAM row through a column gap, which the tree builder's estimates do not see. The builder then
+copies gates again where their registers lie far apart within a region, and aims clock-pin slew
+at 0.18 ns at the slow corner, which keeps it under the 150 ps limit at the typical corner. The
+lane trees stay inside the ingress fence and the APB tree at the east edge.
+
+The core reset gets a located buffer tree of its own after placement repair, also kept from later
+repairs. Each region has a subtree, so no branch below the top buffer crosses an SRAM row.
+
+Insertion delay and skew are measured on the routed layout with parasitics extracted at the slow
+corner (ss_100C_1v60, maximum RC), in the func mode, as the latest arrival of the clock at each
+register and SRAM clock pin, with the constraints' 5% late derate on cells and wires. Clock-gate
+pins are not sinks. Insertion is the largest such arrival from the clock pin, and skew is the
+largest less the smallest. ``make clock-report`` gives these for every tree and also at the
+typical and fast corners. The targets are 4.5 ns and 0.6 ns for ``core_clk``, 3.5 ns and 0.5 ns
+for each lane clock, and a skew of 0.8 ns for ``apb_clk``. The README gives the figures with the
+run that measured them.
 
 Ingress latency
 ---------------
