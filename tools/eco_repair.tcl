@@ -1,6 +1,13 @@
-# Repair on routed wires for flow/eco.tcl, with laypnr's own command: it extracts, repairs setup,
-# hold and the limits, routes the changes and undoes rounds that lose
-repair_routed_timing -rounds 3 -setup_margin 0.0 -hold_margin 0.02 \
+# Repair on routed wires for flow/eco.tcl, with laypnr's own commands
+
+# Clock trees evened out on their routed wires. Routing spread core_clk's arrivals from 0.23 ns
+# at the tree step to 0.58 ns on extracted wires.
+repair_clock_tree -max_skew 0.35 -rounds 2 -extract_args [list -ext_model_file $::env(RCX_RULES)]
+
+# Setup, hold and the limits: it extracts, repairs, routes the changes and undoes rounds that lose.
+# Extra rounds, and rounds for any gain, took our own setup slack from +0.06 to +0.25 ns on the
+# first layout of the recoded MAC, against a margin of 0.3 ns.
+repair_routed_timing -rounds 3 -more_rounds -all_gains -setup_margin $::eco_setup_margin -hold_margin 0.02 \
     -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
 # Nets over the slew or load limits on extracted wires. The repairs above time these nets on
@@ -9,9 +16,10 @@ repair_routed_timing -rounds 3 -setup_margin 0.0 -hold_margin 0.02 \
 # and the nets are routed again first in line with a bound on their length.
 eco_extract limits
 
-# Sign-off's extraction reads these detours up to a fifth slower than ours, so the nets are
-# chosen against a tighter slew limit. The session's limit is not written out.
-set_max_transition 0.85 [current_design]
+# Sign-off's extraction reads these detours up to a quarter slower than ours (1.035 ns on nets
+# that read under 0.85 ns here, 1.012 ns on one under 0.8 ns), so the nets are chosen against a
+# tighter slew limit. The session's limit is not written out.
+set_max_transition 0.75 [current_design]
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_4_eco_limits_drv.rpt
 
 set block [ord::get_db_block]
@@ -25,7 +33,7 @@ foreach line [split [read $report] \n] {
         continue
     }
     set pin [sta::find_pin [lindex $line 0]]
-    if {$pin eq "" || $pin eq "NULL"} {
+    if {$pin eq "" || $pin eq "NULL" || [$pin net] eq "NULL" || [$pin net] eq ""} {
         continue
     }
     set net [sta::sta_to_db_net [$pin net]]
