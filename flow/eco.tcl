@@ -32,7 +32,10 @@ proc eco_report {label} {
 eco_extract before
 eco_report before
 
-set missed [expr {[worst_slack -max] < 0 || [worst_slack -min] < 0}]
+# Setup is repaired to a margin over our own extraction. Sign-off's extraction read the routed
+# capture-tap paths 0.26 ns slower than ours (-0.315 against -0.051 ns at ss).
+set ::eco_setup_margin 0.3
+set missed [expr {[worst_slack -max] < $::eco_setup_margin || [worst_slack -min] < 0}]
 set limits [llength [split [string trim [exec cat $::env(REPORTS_DIR)/5_4_eco_before_drv.rpt]] \n]]
 if {$missed || $limits > 1} {
     remove_fillers
