@@ -297,10 +297,12 @@ one at a time and in order, and a write has taken effect in the core before its 
 rises.
 
 For a register access with the core running, the access phase lasts 6 or 7 ``apb_clk`` cycles
-(5 or 6 wait states), depending on the phase of the two clocks. A read of BSEL_COEF takes two
-``core_clk`` cycles longer, and a read of PFB_COEF_DATA takes the filter bank's read latency
-longer. After ``apb_pready`` the handshake returns to zero, which takes 3 to 4 ``apb_clk``
-cycles, and an access phase that begins during that time gets further wait states.
+(5 or 6 wait states), depending on the phase of the two clocks. The core answers a read one
+``core_clk`` cycle later than a write, so a read usually takes the longer of the two. A read of
+BSEL_COEF takes two ``core_clk`` cycles longer than a write, and a read of PFB_COEF_DATA takes
+the filter bank's read latency longer. After ``apb_pready`` the handshake returns to zero,
+which takes 3 to 4 ``apb_clk`` cycles, and an access phase that begins during that time gets
+further wait states.
 ``apb_pready`` is high for one cycle only.
 
 ``apb_prdata`` is valid in the cycle in which ``apb_pready`` is high and is 0 after an error.

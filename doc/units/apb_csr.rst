@@ -18,15 +18,27 @@ An access goes through these steps (cycle counts for a plain register):
 #. The core sees ``req`` after its synchronizer and, in state IDLE, copies the held words into
    local registers at one edge (state ACCESS follows).
 #. In ACCESS the local copy is decoded. Register writes, pulses and error checks take effect at
-   the end of this cycle, and ``ack`` rises with the read data and error flag (state DONE).
-   Coefficient reads go to WAIT first (below).
+   the end of this cycle. A write raises ``ack`` with its error flag at the same edge (state
+   DONE). A read loads the read mux output into ``read_hold`` at that edge instead and goes to
+   WAIT.
+#. In WAIT a register read loads ``ack_rdata`` and ``ack_err`` from ``read_hold`` and raises
+   ``ack`` one cycle after ACCESS. Coefficient reads stay in WAIT until their data arrives
+   (below).
 #. The slave sees ``ack``, raises ``apb_pready`` for one cycle with the response and drops ``req``.
 #. The core drops ``ack`` when it sees ``req`` low (back to IDLE), and the slave takes the next
    access only after it has seen ``ack`` low.
 
-In the unit test (``tests/unit/apb_csr``, seed 1) every register access had an access phase of
-6 ``apb_clk`` cycles. The bound from the synchronizers is 6 or 7. Back to back, an access is
-taken 3 to 4 cycles after the previous ``apb_pready``.
+The extra read cycle is there for timing. The read mux gathers registers from all over the
+layout, and its output now ends in ``read_hold``, which can be placed next to the mux. The
+response register is loaded from ``read_hold`` in the next cycle, so its input mux and the wire
+to it are no longer on the path from the address copy. A read still returns the value of the
+ACCESS cycle, and writes keep their latency. Write responses carry zero read data.
+
+In the unit test (``tests/unit/apb_csr``, seed 1) ``ack`` rose at the fourth ``core_clk`` edge
+that saw ``req`` high for every register write and at the fifth for every register read. On the
+APB side writes had an access phase of 6 ``apb_clk`` cycles and reads 6 or 7. The bound from the
+synchronizers is 6 or 7 for both. Back to back, an access is taken 3 to 4 cycles after the
+previous ``apb_pready``.
 
 Coefficient reads
 ~~~~~~~~~~~~~~~~~
@@ -60,8 +72,8 @@ enable in bit 9c+8. ``est_step`` is {skew, gain, offset} shifts, 4 bits each.
 
 Each configuration register is a ``csr_field``: a clock gate (``clk_gate``, test enable
 ``scan_en``) and flip-flops with asynchronous reset, loaded only when written. The local access
-copy and the held response have clock gates and no reset. The APB slave has no ``scan_en`` port,
-so its few enabled registers use plain enables.
+copy, ``read_hold`` and the held response have clock gates and no reset. The APB slave has no
+``scan_en`` port, so its few enabled registers use plain enables.
 
 Resets
 ~~~~~~
@@ -141,10 +153,15 @@ pulse is counted. The resets are applied at their minimum lengths.
        the setup phase, an access in the first cycle after the reset (served or refused), and
        then every register at its reset value
      - pass: of 180 accesses whose effect is a pulse, 159 took effect before the reset
+   * - handshake latency
+     - the ``core_clk`` edge, counted from the first that sees ``req`` high, at which ``ack``
+       rises for every access of the run that is neither a coefficient read nor cut by a
+       reset: 4 for a write, 5 for a read
+     - pass: 1457 writes, 1635 reads
 
 Each check was seen to fail once: ``tests/unit/apb_csr/mutants.py`` runs the test on a copy of
 the RTL with one fault per check (a wrong reset value, a wrong read path, an extra decoded
 address, a missing read-only flag, each rule removed or shifted by one, the SLOT rule applied to
 reads, no refusal while the core is in reset, ``req`` without reset, ``req`` not cleared by the
-core reset). All 14 were caught.
+core reset, a register read held in WAIT for one more cycle). All 15 were caught.
 ``verilator --lint-only -Wall`` is clean on ``apb_slave`` and ``csr``.

@@ -283,6 +283,35 @@ module apb_csr_tb;
     end
   end
 
+  // Core edges from the request to ack, for every register access that does not wait for a
+  // coefficient. The first edge that samples req high counts as 1.
+  localparam int WRITE_ACK_EDGES = 4;
+  localparam int READ_ACK_EDGES = 5;
+  int req_edges = 0;
+  logic ack_before = 1'b0;
+  int write_acks = 0;
+  int read_acks = 0;
+  int latency_errors = 0;
+
+  always_ff @(posedge core_clk) begin
+    ack_before <= hs_ack;
+    if (!core_reset_n || !hs_req) begin
+      req_edges <= 0;
+    end else if (!hs_ack) begin
+      req_edges <= req_edges + 1;
+    end
+    if (core_reset_n && apb_reset_n && hs_req && hs_ack && !ack_before
+        && (hs_write || hs_err || (hs_addr < 16'h0400 && hs_addr != 16'h0124))) begin
+      if (hs_write) write_acks <= write_acks + 1;
+      else read_acks <= read_acks + 1;
+      if (req_edges != (hs_write ? WRITE_ACK_EDGES : READ_ACK_EDGES)) begin
+        $display("FAIL access at 0x%04h (write %0b) acked at core edge %0d at %0t", hs_addr, hs_write,
+                 req_edges, $realtime);
+        latency_errors <= latency_errors + 1;
+      end
+    end
+  end
+
   // Expected state
   logic [31:0] shadow [int];
   int want_cap_start = 0;
@@ -300,8 +329,8 @@ module apb_csr_tb;
   int check_errors = 0;
   int errors = 0;
   logic abort = 1'b0;
-  int wait_min = 1000;
-  int wait_max = 0;
+  int wait_min [2] = '{1000, 1000};
+  int wait_max [2] = '{0, 0};
   int took_effect = 0;
   int cut_off = 0;
 
@@ -448,8 +477,8 @@ module apb_csr_tb;
     read_data = prdata;
     read_err = pslverr;
     if (!pslverr && addr < 16'h0400 && addr != 16'h0124) begin
-      if (waited < wait_min) wait_min = waited;
-      if (waited > wait_max) wait_max = waited;
+      if (waited < wait_min[write]) wait_min[write] = waited;
+      if (waited > wait_max[write]) wait_max[write] = waited;
     end
     @(posedge apb_clk);
     #1;
@@ -947,6 +976,15 @@ module apb_csr_tb;
     end_check();
   endtask
 
+  task automatic check_latency();
+    start_check("handshake latency");
+    if (write_acks == 0 || read_acks == 0) fail("no register write or read seen");
+    if (latency_errors != 0) fail($sformatf("%0d accesses acked at the wrong edge", latency_errors));
+    $display("ack at core edge %0d for %0d writes, %0d for %0d reads", WRITE_ACK_EDGES, write_acks,
+             READ_ACK_EDGES, read_acks);
+    end_check();
+  endtask
+
   // Watchdog
   initial begin
     #20ms;
@@ -985,8 +1023,10 @@ module apb_csr_tb;
     check_core_in_reset();
     check_apb_reset_sweep();
     check_core_reset_sweep();
+    check_latency();
 
-    $display("APB access phase: %0d to %0d cycles", wait_min + 1, wait_max + 1);
+    $display("APB access phase: writes %0d to %0d cycles, reads %0d to %0d cycles", wait_min[1] + 1,
+             wait_max[1] + 1, wait_min[0] + 1, wait_max[0] + 1);
     errors += pulse_errors;
     if (errors == 0) begin
       $display("UNIT PASS apb_csr");

@@ -35,6 +35,9 @@ FAULTS = [
     ("core reset at every cycle of a transfer", "apb_slave.sv",
      "    end else if (!core_ready) begin\n      req <= 1'b0;\n    end else if (start)",
      "    end else if (start)"),
+    ("handshake latency", "csr.sv",
+     "(state == WAIT) && (!waits || bsel_done || pfb_done)",
+     "(state == WAIT) && ((!waits && wait_count == '0) || bsel_done || pfb_done)"),
 ]
 
 
