@@ -121,6 +121,8 @@
       "+test=ingress +seed=1",
       "+test=ingress +seed=2",
       "+test=ingress +seed=3",
+      "+test=latency +seed=4",
+      "+test=latency +seed=5",
       "+test=correction",
       "+test=inject",
       "+test=resets",

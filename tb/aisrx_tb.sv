@@ -73,6 +73,13 @@ module aisrx_tb;
   localparam longint CORE_RESET_PS = 120000;
   localparam int LANE_RESET_CYCLES = 8;
   localparam int APB_RESET_CYCLES = 4;
+  localparam longint APB_RESET_PS = APB_RESET_CYCLES * 20000;
+
+  // Reset kinds of the reset rounds: the core, lanes 0 to 3 as kinds 1 to 4, the APB, all together
+  localparam int KIND_CORE = 0;
+  localparam int KIND_APB = 5;
+  localparam int KIND_ALL = 6;
+  localparam int KINDS = 7;
 
   // Run control
   string test_name = "workload";
@@ -208,8 +215,9 @@ module aisrx_tb;
 
   longint core_edges = 0;
 
+  // Counted on the grid, so the edges left out while the core clock stands count too
   always @(posedge core_clk) begin
-    core_edges <= core_edges + 1;
+    core_edges <= core_edge_after(now_ps());
   end
 
   task automatic core_cycles(int count);
@@ -236,11 +244,20 @@ module aisrx_tb;
   endtask
 
   // Core clock and APB clock
+
+  // The core clock stops by leaving out whole rising edges, so the edges that follow stay on the
+  // grid of core_edge_time
+  int core_edges_left_out = 0;
+
   initial begin
     wait (clocks_ready);
     #(ps_to_ns(half_ps));
     forever begin
-      core_clk = 1'b1;
+      if (core_edges_left_out > 0) begin
+        core_edges_left_out--;
+      end else begin
+        core_clk = 1'b1;
+      end
       #(ps_to_ns(half_ps));
       core_clk = 1'b0;
       #(ps_to_ns(half_ps));
@@ -382,6 +399,7 @@ module aisrx_tb;
   bit lane_restart [4];
   longint lane_restart_word [4];
   longint lane_moved_flag [4];
+  int lane_skew [4];
 
   initial begin
     for (int lane = 0; lane < 4; lane++) begin
@@ -401,6 +419,7 @@ module aisrx_tb;
       lane_restart[lane] = 1'b0;
       lane_restart_word[lane] = 0;
       lane_moved_flag[lane] = -1;
+      lane_skew[lane] = 0;
       lane_data[lane] = '0;
     end
   end
@@ -561,6 +580,7 @@ module aisrx_tb;
   task automatic lanes_restart(longint first_word, int skew [4]);
     for (int lane = 0; lane < 4; lane++) begin
       lane_restart_word[lane] = first_word - skew[lane];
+      lane_skew[lane] = skew[lane];
       lane_restart[lane] = 1'b1;
     end
     for (int lane = 0; lane < 4; lane++) begin
@@ -664,9 +684,23 @@ module aisrx_tb;
     core_in_reset = 1'b1;
   endtask
 
+  // With a clock tree the synchronizer samples the pin well after the clock edge at the pin, so a
+  // release early in the cycle can be taken by the edge before the one the bench counts as edge 0.
+  // Netlist runs with delays set core_release_lead_ps to release that long before an edge instead.
+  int core_release_lead_ps = 0;
+
   // Edge 0 is the first core edge that samples the pin high
   task automatic core_reset_release();
-    clear_of_core_edge();
+    longint wait_ps;
+    if (core_release_lead_ps > 0) begin
+      wait_ps = period_ps - core_release_lead_ps - (now_ps() + period_ps - half_ps) % period_ps;
+      if (wait_ps < 0) begin
+        wait_ps += period_ps;
+      end
+      #(ps_to_ns(wait_ps));
+    end else begin
+      clear_of_core_edge();
+    end
     core_rst_n = 1'b1;
     core_release_edge = core_edge_after(now_ps());
     fork
@@ -953,8 +987,16 @@ module aisrx_tb;
   int latency_min = 1000;
   int latency_max = -1;
   int latency_count = 0;
+  int latency_latest = -1;
+  int latency_histogram [128];
   longint aligned_word = -1;
   logic [31:0] latest_first_vector = '0;
+
+  initial begin
+    foreach (latency_histogram[value]) begin
+      latency_histogram[value] = 0;
+    end
+  end
 
   function automatic void forget_flags();
     for (int slot = 0; slot < 64; slot++) begin
@@ -1025,6 +1067,8 @@ module aisrx_tb;
     if (latency > latency_max) begin
       latency_max = latency;
     end
+    latency_latest = latency;
+    latency_histogram[latency]++;
     $display("latency %0d cycles, flag word %0d (%s)", latency, aligned_word, what);
   endtask
 
@@ -1032,6 +1076,24 @@ module aisrx_tb;
     apb_expect(REG_INGRESS_FAULT, 32'h0, 32'h1FF, {what, ": INGRESS_FAULT"});
     if (alignments >= 0) begin
       apb_expect(REG_ALIGN_COUNT, 32'(alignments), 32'hFFFF, {what, ": ALIGN_COUNT"});
+    end
+  endtask
+
+  // Latency over every alignment of the run, with one histogram line per latency value
+  task automatic report_latency();
+    $display("FIGURE ingress_latency_max_cycles %0d", latency_max);
+    $display("FIGURE ingress_latency_min_cycles %0d", latency_min);
+    foreach (latency_histogram[value]) begin
+      if (latency_histogram[value] != 0) begin
+        $display("latency histogram %0d cycles %0d", value, latency_histogram[value]);
+      end
+    end
+    $display("%0d alignments measured", latency_count);
+    if (latency_max > LATENCY_LIMIT) begin
+      fail($sformatf("ingress latency %0d cycles exceeds %0d", latency_max, LATENCY_LIMIT));
+    end
+    if (latency_max - latency_min > 1) begin
+      fail($sformatf("ingress latency spread %0d..%0d exceeds one cycle", latency_min, latency_max));
     end
   endtask
 
@@ -1275,6 +1337,9 @@ module aisrx_tb;
     measure_latency("all lanes reset");
     apb_write(REG_COMMAND, CMD_FAULT_CLEAR);
 
+    // Every reset alone and all together, mid-traffic
+    reset_rounds(KINDS);
+
     // Every reset at its minimum length together
     random_skew(skew);
     core_reset_assert();
@@ -1306,16 +1371,6 @@ module aisrx_tb;
       check_ingress_capture(phase, words, aligned_word, "ingress capture under drift");
     end
     expect_ingress_clean("drift", 1);
-
-    $display("FIGURE ingress_latency_max_cycles %0d", latency_max);
-    $display("FIGURE ingress_latency_min_cycles %0d", latency_min);
-    $display("%0d alignments measured", latency_count);
-    if (latency_max > LATENCY_LIMIT) begin
-      fail($sformatf("ingress latency %0d cycles exceeds %0d", latency_max, LATENCY_LIMIT));
-    end
-    if (latency_max - latency_min > 1) begin
-      fail($sformatf("ingress latency spread %0d..%0d exceeds one cycle", latency_min, latency_max));
-    end
   endtask
 
   // Register state around resets
@@ -1654,6 +1709,263 @@ module aisrx_tb;
     end
   endtask
 
+  // Reset rounds
+
+  // Each round applies one reset at its shortest pulse from the interface table while a capture
+  // packet streams under back-pressure and an APB write is in flight. A reset that clears lanes
+  // gives them new phases and skews while they are held, and every lane keeps drifting.
+  int round_traffic_cycles = 400;
+  bit capture_words_known = 1'b0;
+  int kind_rounds [KINDS];
+  int kind_alignments [KINDS];
+  int kind_latency_min [KINDS];
+  int kind_latency_max [KINDS];
+
+  initial begin
+    for (int kind = 0; kind < KINDS; kind++) begin
+      kind_rounds[kind] = 0;
+      kind_alignments[kind] = 0;
+      kind_latency_min[kind] = 1000;
+      kind_latency_max[kind] = -1;
+    end
+  end
+
+  function automatic string kind_name(int kind);
+    case (kind)
+      KIND_CORE: return "core_rst_n";
+      KIND_APB: return "apb_rst_n";
+      KIND_ALL: return "every reset";
+      default: return $sformatf("lane_rst_n%0d", kind - 1);
+    endcase
+  endfunction
+
+  // One lane at no skew and another at the full 8 words, the others anywhere between
+  function automatic void full_skew(output int skew [4]);
+    int early;
+    int late;
+    random_skew(skew);
+    early = random_range(0, 3);
+    late = (early + random_range(1, 3)) % 4;
+    skew[early] = 0;
+    skew[late] = MAX_SKEW_WORDS;
+  endfunction
+
+  // New phases, skews and drift for every lane. The next flags come 8 to 48 words on, so a set
+  // that reaches a lane before its FIFO starts ends in a timeout and the next set aligns.
+  task automatic lanes_move_all();
+    int skew [4];
+    if ((random32() & 1) != 0) begin
+      full_skew(skew);
+    end else begin
+      random_skew(skew);
+    end
+    lanes_random_phase();
+    lanes_restart(-longint'(random_range(8, 48)), skew);
+    forget_flags();
+    lanes_drift(random_range(1, 6), random_range(1000, 4400));
+  endtask
+
+  task automatic core_reset_minimum(bit move_lanes);
+    longint asserted_ps;
+    core_reset_assert();
+    asserted_ps = now_ps();
+    if (move_lanes) begin
+      lanes_move_all();
+    end
+    if (now_ps() < asserted_ps + CORE_RESET_PS) begin
+      #(ps_to_ns(asserted_ps + CORE_RESET_PS - now_ps()));
+    end
+    core_reset_release();
+  endtask
+
+  // Released at the same point of its cycle as it was asserted, so always clear of the APB edges
+  task automatic apb_reset_minimum();
+    apb_abort = 1'b1;
+    set_apb_reset(1'b0);
+    apb_in_reset = 1'b1;
+    #(ps_to_ns(APB_RESET_PS));
+    set_apb_reset(1'b1);
+    apb_abort = 1'b0;
+    fork
+      begin
+        apb_cycles(3);
+        if (apb_rst_n) begin
+          apb_in_reset = 1'b0;
+        end
+      end
+    join_none
+  endtask
+
+  // Exactly LANE_RESET_CYCLES lane cycles. A moved lane takes a new phase at its first edge in
+  // reset and a new skew of 0 to 8 words against the skews the other lanes keep.
+  task automatic lane_reset_minimum(int lane, bit move_lane);
+    longint offset_ps;
+    int skew;
+    @(posedge lane_clk[lane]);
+    offset_ps = longint'(random_range(100, int'(half_ps) - int'(EDGE_CLEARANCE_PS)));
+    #(ps_to_ns(offset_ps));
+    lane_rst_n[lane] = 1'b0;
+    if (move_lane) begin
+      skew = random_range(0, MAX_SKEW_WORDS);
+      lane_jump_ps[lane] = longint'(random_range(0, int'(period_ps) - 1));
+      lane_restart_word[lane] = lane_word[lane] + 1 + lane_skew[lane] - skew;
+      lane_skew[lane] = skew;
+      lane_restart[lane] = 1'b1;
+    end
+    repeat (LANE_RESET_CYCLES) @(posedge lane_clk[lane]);
+    #(ps_to_ns(offset_ps));
+    lane_rst_n[lane] = 1'b1;
+    if (move_lane) begin
+      lanes_drift(random_range(1, 6), random_range(1000, 4400));
+    end
+  endtask
+
+  task automatic reset_round(int kind, int round);
+    logic [31:0] rdata;
+    logic [31:0] align_before;
+    logic [31:0] first_before;
+    logic [31:0] words [$];
+    bit slverr;
+    bit completed;
+    bit received;
+    bit traffic;
+    int phase;
+    int lane;
+    string what;
+
+    what = $sformatf("%s, round %0d", kind_name(kind), round);
+    apb_read(REG_ALIGN_COUNT, align_before);
+    apb_read(REG_FIRST_VECTOR_TIME, first_before);
+
+    // Traffic
+    stream_flush();
+    traffic = random_range(0, 3) != 0;
+    phase = random_range(0, 3);
+    if (traffic) begin
+      ready_percent = random_range(50, 100);
+      apb_write(REG_CAPTURE, 32'(phase << 4));
+      apb_write(REG_COMMAND, CMD_CAPTURE_START);
+    end
+    core_cycles(random_range(10, round_traffic_cycles));
+
+    // Reset in a random cycle of an APB write
+    fork
+      apb_transfer(1'b1, REG_NCO_FCW, random32(), rdata, slverr, completed);
+      begin
+        apb_cycles(random_range(0, 6));
+        case (kind)
+          KIND_CORE: core_reset_minimum(1'b1);
+          KIND_APB: apb_reset_minimum();
+          KIND_ALL: begin
+            fork
+              core_reset_minimum(1'b1);
+              lane_reset_minimum(0, 1'b0);
+              lane_reset_minimum(1, 1'b0);
+              lane_reset_minimum(2, 1'b0);
+              lane_reset_minimum(3, 1'b0);
+              apb_reset_minimum();
+            join
+          end
+          default: lane_reset_minimum(kind - 1, 1'b1);
+        endcase
+      end
+    join
+    kind_rounds[kind]++;
+
+    // Alignment after the reset
+    if (kind == KIND_CORE || kind == KIND_ALL) begin
+      wait (!core_in_reset && !apb_in_reset);
+      stream_flush();
+      traffic = 1'b0;
+      ingress_after_core_reset(what);
+      capture_words_known = 1'b1;
+    end else if (kind == KIND_APB) begin
+      wait (!apb_in_reset);
+      apb_cycles(2);
+      apb_expect(REG_STATUS, 32'(1 << STATUS_ALIGNED), 32'(1 << STATUS_ALIGNED), {what, ": STATUS"});
+      apb_expect(REG_INGRESS_FAULT, 32'h0, 32'h1FF, {what, ": INGRESS_FAULT"});
+      apb_expect(REG_ALIGN_COUNT, align_before, 32'hFFFF, {what, ": ALIGN_COUNT"});
+      apb_expect(REG_FIRST_VECTOR_TIME, first_before, 32'hFFFFFFFF, {what, ": FIRST_VECTOR_TIME"});
+    end else begin
+      lane = kind - 1;
+      core_cycles(20);
+      wait_aligned(1500, what);
+      measure_latency(what);
+      apb_expect(REG_INGRESS_FAULT, 32'(1 << (4 + lane)), 32'h1FF, {what, ": INGRESS_FAULT"});
+      apb_expect(REG_ALIGN_COUNT, align_before + 32'd1, 32'hFFFF, {what, ": ALIGN_COUNT"});
+      apb_write(REG_COMMAND, CMD_FAULT_CLEAR);
+      capture_words_known = 1'b0;
+    end
+    if (kind != KIND_APB) begin
+      kind_alignments[kind]++;
+      if (latency_latest < kind_latency_min[kind]) begin
+        kind_latency_min[kind] = latency_latest;
+      end
+      if (latency_latest > kind_latency_max[kind]) begin
+        kind_latency_max[kind] = latency_latest;
+      end
+    end
+
+    // A packet that a lane or APB reset interrupted completes. The tap counts vectors from the core
+    // reset, so the words are known only while no lane reset has realigned the lanes since then.
+    if (traffic) begin
+      wait_packet(40000, words, received);
+      if (!received || words.size() != CAPTURE_WORDS + 2) begin
+        fail({what, ": capture packet cut"});
+      end else if (kind == KIND_APB && capture_words_known) begin
+        check_ingress_capture(phase, words, aligned_word, what);
+      end
+    end
+    stream_flush();
+  endtask
+
+  // Every kind once in each group of seven rounds, in random order
+  task automatic reset_rounds(int count);
+    int order [KINDS];
+    int pick;
+    int swap;
+    for (int round = 0; round < count; round++) begin
+      if (round % KINDS == 0) begin
+        for (int kind = 0; kind < KINDS; kind++) begin
+          order[kind] = kind;
+        end
+        for (int index = KINDS - 1; index > 0; index--) begin
+          pick = random_range(0, index);
+          swap = order[index];
+          order[index] = order[pick];
+          order[pick] = swap;
+        end
+      end
+      reset_round(order[round % KINDS], round);
+    end
+    for (int kind = 0; kind < KINDS; kind++) begin
+      if (kind == KIND_APB) begin
+        $display("reset rounds: %s %0d, alignment kept", kind_name(kind), kind_rounds[kind]);
+      end else if (kind_alignments[kind] > 0) begin
+        $display("reset rounds: %s %0d, latency %0d to %0d cycles", kind_name(kind), kind_rounds[kind],
+                 kind_latency_min[kind], kind_latency_max[kind]);
+      end
+    end
+  endtask
+
+  // Latency run
+
+  task automatic test_latency();
+    int skew [4];
+    int rounds;
+    rounds = 42;
+    void'($value$plusargs("rounds=%d", rounds));
+    void'($value$plusargs("traffic_cycles=%d", round_traffic_cycles));
+    set_watchdog(200 + 80 * rounds);
+    use_counting_pattern();
+    full_skew(skew);
+    bring_up(skew);
+    lanes_drift(2, 2500);
+    expect_ingress_clean("bring-up", 1);
+    capture_words_known = 1'b1;
+    reset_rounds(rounds);
+  endtask
+
   // Model vectors
 
   // A window file holds the planned start vector, the first item, the item count and then the
@@ -1806,6 +2118,56 @@ module aisrx_tb;
     end
   endtask
 
+  // Core reset in scan test mode
+
+  // Edges from a vector leaving the deskew to the first halfband output that it completes. Vector
+  // 8m + 7 ends band-select block 2m + 1, whose output is the odd input of halfband output m, and
+  // the latencies of the correction (7), the mixer (4), the band select (6 up to 32 taps, else 7)
+  // and the halfband (12) follow.
+  localparam int HALFBAND_OUTPUT_EDGES = 7 + 7 + 4 + (BAND_TAPS <= 32 ? 6 : 7) + 12;
+
+  // In test_mode the core reset follows its pin, so it clears the core with the core clock stopped.
+  // The pulse falls in a cycle in which the first halfband presents an output, and that output must
+  // not reach the second halfband once the clock runs again. Halfband inputs count from this
+  // reset, so the later captures at taps 3 to 6 match the model only if it cleared everything.
+  task automatic scan_mode_core_reset(int skew [4]);
+    longint stop_edge;
+    longint value;
+    int left_out;
+
+    start_lanes(skew);
+    stop_edge = first_vector_edge + HALFBAND_OUTPUT_EDGES;
+    while (stop_edge < core_edges + 16) begin
+      stop_edge += 8;
+    end
+    while (core_edges < stop_edge) begin
+      @(posedge core_clk);
+    end
+    left_out = int'((CORE_RESET_PS + 6000) / period_ps) + 1;
+    core_edges_left_out = left_out;
+
+    #(ps_to_ns(2000));
+    clear_of_apb_edge();
+    test_mode = 1'b1;
+    core_rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    #(ps_to_ns(CORE_RESET_PS));
+    clear_of_apb_edge();
+    core_rst_n = 1'b1;
+    #(ps_to_ns(1000));
+    test_mode = 1'b0;
+    lanes_restart(-64'd1000000000, skew);
+    wait (core_edges_left_out == 0);
+
+    // The domain left reset with the pin, so the cycle counter reads 0 at the first edge after the stop
+    core_release_edge = stop_edge + left_out - 1;
+    core_cycles(4);
+    core_in_reset = 1'b0;
+    apb_cycles(8);
+    read_cycle(value);
+    expect_ingress_clean("scan-mode core reset", 0);
+  endtask
+
   // Workload run
 
   task automatic test_workload();
@@ -1822,6 +2184,7 @@ module aisrx_tb;
     bring_up_quiet(skew);
     lanes_drift(1, 1500);
     apb_expect(REG_BSEL_TAPS, 32'(BAND_TAPS), 32'hFF, "BSEL_TAPS");
+    scan_mode_core_reset(skew);
 
     // The lane clocks stop while the coefficients load. The lanes carry nothing then, and their
     // edges would take most of the simulation time.
@@ -2267,18 +2630,19 @@ module aisrx_tb;
     end
     apb_expect(REG_CAPTURE, 32'h16, 32'h3F, "CAPTURE after refused writes");
 
-    // A band-select tap read takes two core cycles longer than a register read. Each pair reads a
-    // register and, 21 APB cycles later, a tap at the same phase of the two clocks to within 62 ps.
-    // Pairs start 41 APB cycles apart, so their phases step back through the core period by 344 ps.
+    // A band-select tap read takes two core cycles longer than a write. Each pair makes a refused
+    // write and, 21 APB cycles later, a tap read at the same phase of the two clocks to within
+    // 62 ps. Pairs start 41 APB cycles apart, so their phases step back through the core period
+    // by 344 ps.
     pair_edge_ps = apb_start_ps + ((now_ps() - apb_start_ps) / 20000 + 2) * 20000;
     for (int pair = 0; pair < 30; pair++) begin
       #(ps_to_ns(pair_edge_ps - 1000 - now_ps()));
-      apb_read(REG_ID, rdata);
+      apb_write_error(REG_ID, 32'h0, "read-only");
       register_cycles = apb_access_cycles;
       #(ps_to_ns(pair_edge_ps + 21 * 20000 - 1000 - now_ps()));
       apb_read(16'(REG_BSEL_COEF + 4 * (pair % BAND_TAPS)), rdata);
       if (apb_access_cycles <= register_cycles) begin
-        fail($sformatf("band-select tap read of %0d APB cycles, a register read at the same phase %0d",
+        fail($sformatf("band-select tap read of %0d APB cycles, a write at the same phase %0d",
                        apb_access_cycles, register_cycles));
       end
       pair_edge_ps += 41 * 20000;
@@ -2394,6 +2758,7 @@ module aisrx_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("drift_span_ps=%d", drift_span_ps));
+    void'($value$plusargs("core_release_lead_ps=%d", core_release_lead_ps));
     if ($value$plusargs("period_ns=%f", plusarg_period)) begin
       period_ns = plusarg_period;
     end
@@ -2420,9 +2785,13 @@ module aisrx_tb;
       "correction": test_correction();
       "inject": test_inject();
       "resets": test_resets();
+      "latency": test_latency();
       "errors": test_errors();
       default: fail({"unknown run ", test_name});
     endcase
+    if (latency_count > 0) begin
+      report_latency();
+    end
 
     if (error_count == 0) begin
       $display("BENCH PASS");
