@@ -108,7 +108,9 @@ and the test or run that covers it.
      - After a timeout or a fault, the deskew empties all four FIFOs by a synchronized clear of
        both pointers before it searches again. The next flags are more than 200 words away.
      - Ingress unit test and bench ingress run: lane 3 eight words late, reset released between
-       the flags, next alignment within 8 cycles.
+       the flags, next alignment within 8 cycles. The bench's ingress and latency runs on the
+       final routed netlist, in unit delay and with the routed delays at ss and ff
+       (``runs/latency.rst``).
    * - S2
      - serious
      - An asynchronous reset assertion that clears registers of another running domain (the APB
@@ -117,7 +119,9 @@ and the test or run that covers it.
      - Reset synchronizers assert and release on the clock, and every reset that crosses a domain
        passes a further synchronizer. The held APB address and data have no reset. Minimum reset
        lengths grow to match.
-     - Bench: APB and core resets at every cycle of a transfer. Recovery and removal in sign-off timing.
+     - Bench: APB and core resets at every cycle of a transfer. Recovery and removal in sign-off
+       timing. The bench's latency runs on the final routed netlist, 42 resets of every kind a
+       run, in unit delay and with the routed delays at ss and ff (``runs/latency.rst``).
    * - S3
      - serious
      - With the last message leaving under back-pressure, a capture start passes the plan's
