@@ -8,10 +8,10 @@ needs to place, connect and time it. The ports themselves are specified in the i
 specification, and the README gives the measured results against every target.
 
 The figures come from ``make handoff-notes``, which writes them from the routed layout and the
-hand-off views into ``build/handoff/notes/figures.rst``. The tables below were taken from that
-output for the current layout (final DEF with SHA-256 ``531f7497...``, 113,044 instances in the
-hand-off netlist, 197 of them antenna diodes). None of them is final: the layout will be rebuilt,
-and the tables will then be taken again from the generator's output. Check them against the
+hand-off views into ``build/handoff/notes/figures.rst``. They are the figures of the release 1.0
+layout, which ``make layout`` builds from the release commit. Its final DEF has the SHA-256
+``603a29a8cf674068e2da822fcf0ee6c3ec7410b8f239e4fd2934ab60d03b8665``, and the hand-off netlist
+holds 114,419 instances, of which 14 are SRAMs and 193 are antenna diodes. Check them against the
 views you receive.
 
 Outline and pin sides
@@ -200,49 +200,49 @@ midpoint of each register's early and late arrival, averaged over the registers.
      - ff_n40C_1v95
    * - ``core_clk``
      - 9.765625
-     - 17,375
-     - 4.04 / 4.99 / 4.44
-     - 2.23 / 2.76 / 2.46
-     - 1.48 / 1.81 / 1.64
+     - 17,487
+     - 4.184 / 5.215 / 4.664
+     - 2.313 / 2.828 / 2.568
+     - 1.542 / 1.878 / 1.709
    * - ``lane_clk0``
      - 9.765625
      - 451
-     - 1.69 / 1.99 / 1.84
-     - 0.91 / 1.07 / 0.99
-     - 0.60 / 0.71 / 0.65
+     - 1.921 / 2.228 / 2.057
+     - 1.034 / 1.199 / 1.111
+     - 0.673 / 0.787 / 0.724
    * - ``lane_clk1``
      - 9.765625
      - 451
-     - 1.72 / 2.07 / 1.88
-     - 0.92 / 1.10 / 1.01
-     - 0.60 / 0.72 / 0.65
+     - 1.760 / 2.114 / 1.915
+     - 0.942 / 1.122 / 1.024
+     - 0.611 / 0.737 / 0.665
    * - ``lane_clk2``
      - 9.765625
      - 451
-     - 2.13 / 2.66 / 2.35
-     - 1.14 / 1.42 / 1.26
-     - 0.75 / 0.93 / 0.83
+     - 1.601 / 2.016 / 1.828
+     - 0.878 / 1.086 / 0.991
+     - 0.580 / 0.708 / 0.647
    * - ``lane_clk3``
      - 9.765625
      - 451
-     - 1.50 / 1.84 / 1.66
-     - 0.83 / 0.99 / 0.90
-     - 0.55 / 0.66 / 0.60
+     - 2.287 / 2.875 / 2.519
+     - 1.236 / 1.530 / 1.357
+     - 0.823 / 0.999 / 0.896
    * - ``apb_clk``
      - 20.0
      - 88
-     - 1.72 / 1.99 / 1.87
-     - 0.96 / 1.12 / 1.05
-     - 0.63 / 0.74 / 0.69
+     - 1.492 / 1.705 / 1.609
+     - 0.818 / 0.947 / 0.890
+     - 0.542 / 0.631 / 0.592
 
 The lane clocks and ``apb_clk`` are asynchronous to ``core_clk`` and to each other, and every
 crossing between them is inside the block. The chip needs no timing relation between them.
 
 ``core_clk`` and ``apb_clk`` also clock chip logic (the host DMA on the stream and the control
 fabric on APB). Balance the chip's trees so that each of these pins is reached earlier than the
-chip's own sinks by the block's mean insertion delay, at the slow corner 4.44 ns for
-``core_clk`` and 1.87 ns for ``apb_clk``. A chip tree that ends at the ``core_clk`` pin with zero
-skew would leave the stream about 4.4 ns late.
+chip's own sinks by the block's mean insertion delay, at the slow corner 4.664 ns for
+``core_clk`` and 1.609 ns for ``apb_clk``. A chip tree that ends at the ``core_clk`` pin with zero
+skew would leave the stream about 4.7 ns late.
 
 In scan shift every clock runs at 25 MHz. There are 21 chains (16 on ``core_clk``, one on each
 lane clock and one on ``apb_clk``), in the order ``scan_in[k]`` to ``scan_out[k]``.
@@ -289,11 +289,16 @@ reads it from the hand-off constraints of the functional mode.
      - ``apb_clk``
      - mean arrival
      - 10.0 ns output delay, minimum 0
+   * - ``scan_en``, ``test_mode``
+     - west
+     - ``core_clk``
+     - mean arrival
+     - 4.9 ns input delay (10 ns in scan shift), minimum 0
    * - ``scan_in[k]``, ``scan_out[k]``
      - west
      - the clock of chain k
      - mean arrival
-     - 4.9 ns, 10 ns in scan shift
+     - 4.9 ns (10 ns in scan shift), minimum 0
 
 Setup uncertainty is 0.3 ns on the 102.4 MHz clocks and 0.6 ns on ``apb_clk``. Hold uncertainty
 is 50 ps. The reset pins are asynchronous and go straight into their synchronizers.
@@ -313,61 +318,81 @@ budgets above (functional mode, in ns):
      - ff_n40C_1v95
    * - Lane data and flag
      - setup / hold
-     - 3.28 / 0.19
-     - 1.66 / 0.21
-     - 1.02 / 0.19
+     - 5.08 / 0.53
+     - 2.45 / 0.34
+     - 1.52 / 0.27
    * -
      - slack setup / hold
-     - 1.98 / 0.77
-     - 3.71 / 0.74
-     - 4.39 / 0.77
+     - 0.36 / 0.44
+     - 3.00 / 0.64
+     - 3.94 / 0.69
    * - Stream outputs
      - clock to output, earliest to latest
-     - 5.68 to 7.30
-     - 3.08 to 3.96
-     - 2.01 to 2.55
+     - 5.89 to 6.71
+     - 3.23 to 3.64
+     - 2.13 to 2.36
    * -
      - slack setup / hold
-     - 1.18 / 1.20
-     - 2.76 / 0.59
-     - 3.44 / 0.35
+     - 2.10 / 1.09
+     - 3.26 / 0.58
+     - 3.75 / 0.35
    * - ``m_axis_tready``
      - setup / hold
-     - -0.53 / 3.19
-     - -0.38 / 1.79
-     - -0.26 / 1.21
+     - -0.07 / 3.03
+     - -0.23 / 1.71
+     - -0.36 / 1.16
    * -
      - slack setup / hold
-     - 0.16 / 1.10
-     - 2.23 / 0.51
-     - 3.04 / 0.29
+     - -0.09 / 1.15
+     - 2.20 / 0.53
+     - 3.20 / 0.30
    * - APB inputs
      - setup / hold
-     - 5.03 / 1.06
-     - 2.69 / 0.64
-     - 1.68 / 0.44
+     - 4.84 / 0.30
+     - 2.43 / 0.22
+     - 1.46 / 0.19
    * -
      - slack setup / hold
-     - 3.03 / 0.68
-     - 6.40 / 0.31
-     - 7.86 / 0.17
+     - 3.49 / 1.24
+     - 6.84 / 0.65
+     - 8.18 / 0.38
    * - APB outputs
      - clock to output, earliest to latest
-     - 4.60 to 7.03
-     - 2.52 to 3.70
-     - 1.62 to 2.32
+     - 3.17 to 4.31
+     - 1.75 to 2.28
+     - 1.15 to 1.46
    * -
      - slack setup / hold
-     - 3.33 / 2.69
-     - 6.32 / 1.41
-     - 7.52 / 0.86
+     - 6.24 / 1.61
+     - 7.76 / 0.82
+     - 8.38 / 0.50
+   * - ``scan_in[k]``
+     - setup / hold
+     - 2.69 / 2.87
+     - 1.31 / 1.67
+     - 0.79 / 1.12
+   * -
+     - slack setup / hold
+     - -0.25 / 1.41
+     - 2.12 / 0.67
+     - 2.96 / 0.45
+   * - ``scan_out[k]``
+     - clock to output, earliest to latest
+     - 2.97 to 8.02
+     - 1.55 to 4.34
+     - 0.99 to 2.81
+   * -
+     - slack setup / hold
+     - 0.60 / 0.79
+     - 2.45 / 0.39
+     - 3.23 / 0.23
 
 For example, at the slow corner the stream must be valid 9.766 - 4.9 - 0.3 = 4.57 ns after the
-mean ``core_clk`` arrival of 4.44 ns, that is 9.01 ns after the edge at the pin. The slow view
-gives 7.30 ns at the smallest load, and the timed netlist, with the 15 fF load of the
-constraints, leaves 1.18 ns. On a lane, data valid 4.0 ns after the edge plus the 3.28 ns setup
-at the pin makes 7.28 ns, which leaves 2.19 ns of the period after the 0.3 ns uncertainty for
-skew between the lane's clock and data wires on the chip. Hold at the lanes needs 0.19 ns
+mean ``core_clk`` arrival of 4.66 ns, that is 9.23 ns after the edge at the pin. The slow view
+gives 6.71 ns at the smallest load, and the timed netlist, with the 15 fF load of the
+constraints, leaves 2.10 ns. On a lane, data valid 4.0 ns after the edge plus the 5.08 ns setup
+at the pin makes 9.08 ns, which leaves 0.39 ns of the period after the 0.3 ns uncertainty for
+skew between the lane's clock and data wires on the chip. Hold at the lanes needs 0.53 ns
 against the 1.0 ns at which the data may change.
 
 Power
@@ -487,7 +512,7 @@ resolve it. Each clock's budgets refer to the clock pin of one register, the one
 is nearest the mean at all three corners, with ``-reference_pin``. A timer then reads the routed
 tree's own latency at whichever corner it times. The copies list the mean and the reference
 register's arrival at every corner in a comment above the references, and on this layout the
-reference lies within 5 ps of the mean at every corner. They also set the clocks propagated,
+reference lies within 9 ps of the mean at every corner. They also set the clocks propagated,
 since they belong to the routed block.
 
 .. list-table::
@@ -496,15 +521,15 @@ since they belong to the routed block.
    * - Clock
      - Reference register clock pin
    * - ``core_clk``
-     - ``u_pfb.hist_stage[7]$_DFF_P_/CLK``
+     - ``u_gmsk_demod.e_freq[14]$_DFF_P_/CLK``
    * - ``lane_clk0``
-     - ``u_ingress.g_lane[0].u_fifo.g_word[5].word_data[6]$_DFF_P_/CLK``
+     - ``u_ingress.g_lane[0].u_fifo.g_word[12].word_data[2]$_DFF_P_/CLK``
    * - ``lane_clk1``
-     - ``u_ingress.g_lane[1].u_fifo.g_word[6].word_data[5]$_DFF_P_/CLK``
+     - ``u_ingress.g_lane[1].u_fifo.g_word[9].word_data[1]$_DFF_P_/CLK``
    * - ``lane_clk2``
-     - ``u_ingress.g_lane[2].u_fifo.g_word[22].word_data[7]$_DFF_P_/CLK``
+     - ``u_ingress.g_lane[2].u_fifo.g_word[19].word_data[10]$_DFF_P_/CLK``
    * - ``lane_clk3``
-     - ``u_ingress.g_lane[3].u_fifo.g_word[3].word_data[7]$_DFF_P_/CLK``
+     - ``u_ingress.g_lane[3].u_fifo.g_word[7].word_data[9]$_DFF_P_/CLK``
    * - ``apb_clk``
      - ``u_apb_slave.prdata[14]$_DFFE_PP_/CLK``
 
@@ -521,8 +546,7 @@ slow buffer's delay into every input arc. They keep the block's 5% on-chip varia
 
 The clock arrivals in the Clocks section count the constraints' input driver
 (``sky130_fd_sc_hd__buf_4``) at each clock pin, as the sign-off does, and the views leave it
-out, so that the chip's timer adds the delay of its own driver. At ss the driver adds 0.15 ns to
-0.44 ns to the mean arrival, depending on the clock.
+out, so that the chip's timer adds the delay of its own driver.
 
 The SRAMs have a typical Liberty view only. It is used at every corner with twice the cell
 derate, so every figure of the slow and fast views that passes through an SRAM is an estimate.
@@ -563,38 +587,45 @@ matches nothing as a warning and reads on. On this layout every copy reads clean
      - Unconstrained endpoints
    * - func
      - ss_100C_1v60
-     - -0.125
-     - 0.460
+     - -0.249
+     - 0.388
      - 6
    * - func
      - tt_025C_1v80
-     - 2.210
-     - 0.211
+     - 2.121
+     - 0.160
      - 6
    * - func
      - ff_n40C_1v95
-     - 3.018
-     - 0.118
+     - 2.958
+     - 0.079
      - 6
    * - shift
      - ss_100C_1v60
-     - 0.678
-     - 0.460
+     - 0.588
+     - 0.388
      - 0
    * - shift
      - tt_025C_1v80
-     - 2.873
-     - 0.211
+     - 2.874
+     - 0.160
      - 0
    * - shift
      - ff_n40C_1v95
-     - 3.802
-     - 0.118
+     - 3.838
+     - 0.079
      - 0
 
 The six unconstrained endpoints of the functional mode are the D pins of the reset
 synchronizers' first stages. The constraints bound their setup with ``set_max_delay`` and leave
 out hold on purpose, because the reset pins are asynchronous.
+
+SRAM estimates
+--------------
+
+The SRAM macro has a typical Liberty view only. SRAM paths, the block's power and its IR drop
+rest on that view and on 4 mW per macro, so these figures are estimates. At ss and ff the view
+is used with twice the cell derate, as the Timing views section describes.
 
 What is not closed
 ------------------
@@ -603,9 +634,11 @@ The block is not signed off, and the README lists the open items with their figu
 hand-off, these remain open:
 
 - The hand-off SPEF files come from the layout tool's extraction, and the sign-off extracts its
-  own. On this layout the hand-off timing gives -0.125 ns of setup at ss in the functional mode,
-  where the last whole sign-off, on the same layout, gives -0.093 ns. The slow view's minimum
-  period for ``core_clk`` (9.89 ns against the 9.766 ns period) agrees with the hand-off figure.
-  A chip timer that checks the view's minimum period will flag it.
+  own. On this layout the hand-off timing gives -0.249 ns of setup at ss in the functional mode,
+  at ``scan_in`` (see Port budgets), where the release run's sign-off gives -0.2245 ns on 5
+  endpoints, all from ``scan_in[4]``. The hand-off timing also reads -0.09 ns at
+  ``m_axis_tready`` at ss, which is not among the sign-off's failing endpoints.
+- The slow view's minimum period for ``core_clk`` is 9.91 ns against the 9.766 ns period. A chip
+  timer that checks the view's minimum period will flag it.
 - There is no timing view of the scan shift mode yet. The shift SDC copy is read and timed on the
   netlist only.

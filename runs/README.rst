@@ -77,3 +77,83 @@ run are in this folder.
      - 2 (deck, ct.1_b), LVS passes
      - 94,094 cells, 53.2% placed
      - signoff-final.rst
+   * - run A: root at the balance point, old netlist
+     - 62bd337 (flow), bb174bd (RTL)
+     - GDS
+     - -0.063 (sign-off)
+     - -0.12
+     - +0.097 (sign-off)
+     - 5,073 tracks, no edge short
+     - 0 (router)
+     - 94,094 cells
+     - closure-frozen.rst
+   * - run 1: recoded MAC
+     - 0cf87ae
+     - global route (failed)
+     - not timed
+     - not timed
+     - not timed
+     - 61 edges short after repair
+     - not routed
+     - 93,678 cells
+     - closure-frozen.rst
+   * - run 2: no repair at global route
+     - 0cf87ae
+     - ECO (stopped)
+     - -3.942 (ours)
+     - -125.5
+     - +0.021
+     - 5,506 tracks, no edge short
+     - 0 (router)
+     - 93,678 cells
+     - closure-frozen.rst
+   * - run 3: inclusive region for the MAC
+     - 0cf87ae
+     - global route (failed)
+     - not timed
+     - not timed
+     - not timed
+     - 40,575 tracks, 16,015 edges short
+     - not routed
+     - 93,678 cells
+     - closure-frozen.rst
+   * - run 5: MAC cells pulled into channel B
+     - 62bd337
+     - GDS
+     - -0.315 (sign-off)
+     - -1.77
+     - +0.107 (sign-off)
+     - 1,205 tracks after repair, no edge short
+     - 0 (router)
+     - 93,678 cells
+     - closure-frozen.rst
+   * - run 5b: ECO to a 0.3 ns margin
+     - 0b79208
+     - GDS
+     - -0.091 (sign-off)
+     - -0.11
+     - +0.122 (sign-off)
+     - as run 5
+     - 0 (router), no long mcon
+     - 93,678 cells
+     - closure-frozen.rst
+   * - run 5c: ECO with extra rounds
+     - 283e506
+     - GDS
+     - -0.099 (sign-off)
+     - -0.10
+     - +0.093 (sign-off)
+     - as run 5
+     - 0 (router)
+     - 93,678 cells
+     - closure-frozen.rst
+   * - run 7d: register-file read hold, two ECO slew passes (release layout)
+     - 15178f5
+     - GDS
+     - -0.2245 (sign-off)
+     - -0.42
+     - +0.072 (ff, sign-off)
+     - 1,368 tracks after repair, no edge short
+     - 0 (router)
+     - 93,176 cells, 54.0% placed
+     - closure-frozen.rst, signoff-release.rst

@@ -165,6 +165,30 @@ misses a seed match the 12 core resets of each run, and the static path into
 ``look_slope[0][14]`` from a clock edge had +0.708 ns of slack at ss, so those misses too come
 from the clear and not from a clock edge.
 
+Release layout
+--------------
+
+The same netlist runs on the release layout (commit 15178f5), with ``make bench-netlist`` and
+``make bench-netlist-sdf CORNER=ss`` and ``CORNER=ff``, latency run, seeds 4 and 5, 42 reset
+rounds each. Every run passed, and no timing check outside the synchronizer first stages fired
+at ff.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Seed 4 (edges: count)
+     - Seed 5 (edges: count)
+   * - unit delay
+     - 5: 35, 6: 2
+     - 5: 35, 6: 2
+   * - routed delays at ss
+     - 4: 11, 5: 26
+     - 4: 9, 5: 28
+   * - routed delays at ff
+     - 4: 1, 5: 36
+     - 4: 4, 5: 33
+
 Open items
 ----------
 
