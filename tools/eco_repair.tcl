@@ -1,30 +1,35 @@
 # Repair on routed wires for flow/eco.tcl, with laypnr's own commands
 
-# Clock trees evened out on their routed wires. Routing spread core_clk's arrivals from 0.23 ns
-# at the tree step to 0.58 ns on extracted wires.
-repair_clock_tree -max_skew 0.35 -rounds 2 -extract_args [list -ext_model_file $::env(RCX_RULES)]
+# The tree is left as routed. repair_clock_tree undid both its rounds on one layout, and on
+# another it put clkinv_8 in place of clkinv_16 at the top of core_clk's tree and added 0.5 ns
+# of insertion.
 
 # Setup, hold and the limits: it extracts, repairs, routes the changes and undoes rounds that lose.
 # Extra rounds and rounds for any gain (-more_rounds -all_gains) gained 0.19 ns on one layout,
 # but on the next their rerouting of late nets on faster layers broke a scan input path and
 # SRAM pin slews (2.0 ns at ss), so they are not used.
-repair_routed_timing -rounds 3 -setup_margin $::eco_setup_margin -hold_margin 0.02 \
-    -extract_args [list -ext_model_file $::env(RCX_RULES)]
+# Its own extractions take one rules file for both scenes: the maximum-RC one, which times
+# setup as the sign-off does, with a hold margin for the fast scene's lighter wires.
+repair_routed_timing -rounds 3 -setup_margin $::eco_setup_margin -hold_margin 0.05 \
+    -extract_args [list -ext_model_file [dict get $::eco_rules slow]]
 
 # Nets over the slew or load limits on extracted wires. The repairs above time these nets on
 # estimates, which take the straight way past an SRAM, while the router goes round it through
 # a crowded column gap, so they see almost none of them. Their drivers are sized up in place,
 # and the nets are routed again first in line with a bound on their length.
-# Two passes: a driver sized up in the first pass gets repeaters in the second, where its net
-# still reads over the limit.
-for {set limits_pass 1} {$limits_pass <= 2} {incr limits_pass} {
+# Three passes: a driver sized up in one pass gets repeaters in the next, where its net still
+# reads over the limit.
+for {set limits_pass 1} {$limits_pass <= 3} {incr limits_pass} {
     eco_extract limits
 
-    # Sign-off's extraction reads these detours up to a fifth slower than ours (1.035 ns on nets
-    # that read under 0.85 ns here), so the nets are chosen against a tighter slew limit. At 0.75 ns
-    # it picked 114 nets and their rerouting left a short. The session's limit is not written out.
-    set_max_transition 0.8 [current_design]
+    # The nets are chosen against a slew limit 10% under the constraint's, for what the
+    # rerouting of a changed net may add. At 0.75 ns, on the platform's nominal extraction, it
+    # picked 114 nets and their rerouting left a short. The session's limit is not written out.
+    set_max_transition 0.9 [current_design]
+    # Nets behind test_mode are constant here but held to the limits by the sign-off
+    unset_case_analysis [get_ports test_mode]
     report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_4_eco_limits_drv.rpt
+    set_case_analysis 0 [get_ports test_mode]
 
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -47,11 +52,33 @@ for {set limits_pass 1} {$limits_pass <= 2} {incr limits_pass} {
         lappend limit_nets $net
     }
     close $report
-    if {![llength $limit_nets]} {
+
+    # Cells on paths under the setup margin: a stage slower than 0.3 ns takes the next size of
+    # its family. The repair above judges its rounds on its own extraction, which read the worst
+    # path 0.06 to 0.37 ns slower than the sign-off's, and it undid every round on one layout.
+    set setup_cells {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+            -slack_max $::eco_setup_margin] {
+        set previous ""
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            if {$previous ne "" && $arrival - $previous > 0.3 && [get_property $pin direction] eq "output"
+                    && ![get_property $pin is_port]} {
+                set inst [sta::sta_to_db_inst [$pin instance]]
+                if {$inst ni $setup_cells} {
+                    lappend setup_cells $inst
+                }
+            }
+            set previous $arrival
+        }
+    }
+    if {![llength $limit_nets] && ![llength $setup_cells]} {
         break
     }
 
-    # Strongest cell of the driver's own family
+    # Strongest cell of the driver's own family, logic gates too (a laypnr remap cell, an
+    # a22oi_1, drove a clkinv_16 at 1.43 ns). Flip-flops and clock gates keep their size.
     set resized {}
     foreach net $limit_nets {
         foreach iterm [$net getITerms] {
@@ -60,11 +87,18 @@ for {set limits_pass 1} {$limits_pass <= 2} {incr limits_pass} {
             }
             set inst [$iterm getInst]
             set master_name [[$inst getMaster] getName]
-            if {![regexp {^(sky130_fd_sc_hd__(inv|buf|clkbuf|clkinv))_([0-9]+)$} $master_name -> family kind size]} {
+            if {![regexp {^(sky130_fd_sc_hd__([a-z0-9]+))_([0-9]+)$} $master_name -> family kind size]
+                    || [regexp {^(s?df|s?edf|dl|sdl|conb|diode|dly|clkdly)} $kind]} {
                 continue
             }
-            set strongest [$db findMaster ${family}_16]
-            if {$size < 16 && $strongest ne "NULL"} {
+            set strongest NULL
+            foreach candidate {16 12 8 6 4 3 2} {
+                if {$candidate > $size && [$db findMaster ${family}_$candidate] ne "NULL"} {
+                    set strongest [$db findMaster ${family}_$candidate]
+                    break
+                }
+            }
+            if {$strongest ne "NULL"} {
                 set kept [$inst isDoNotTouch]
                 $inst setDoNotTouch 0
                 $inst swapMaster $strongest
@@ -149,6 +183,44 @@ for {set limits_pass 1} {$limits_pass <= 2} {incr limits_pass} {
         }
     }
     set resized [concat $resized $repeaters]
+    # Each slow stage tries the larger sizes of its family on the extracted wires and keeps the
+    # one that gains most in total and worst setup slack without taking hold under 0.05 ns. A
+    # blind step up lost 0.5 ns on one layout, since fa_4 is slower from its carry than fa_1.
+    set stepped 0
+    foreach inst $setup_cells {
+        if {$inst in $resized} {
+            continue
+        }
+        set master [$inst getMaster]
+        if {![regexp {^(sky130_fd_sc_hd__([a-z0-9]+))_([0-9]+)$} [$master getName] -> family kind size]
+                || [regexp {^(s?df|s?edf|dl|sdl|conb|diode|dly|clkdly)} $kind] || [$inst isDoNotTouch]} {
+            continue
+        }
+        set best $master
+        set best_tns [total_negative_slack -max]
+        set best_wns [worst_slack -max]
+        set hold_floor [expr {min([worst_slack -min], 0.05)}]
+        foreach candidate {2 3 4 6 8 12 16} {
+            set other [$db findMaster ${family}_$candidate]
+            if {$candidate <= $size || $other eq "NULL"} {
+                continue
+            }
+            $inst swapMaster $other
+            set tns [total_negative_slack -max]
+            set wns [worst_slack -max]
+            if {[worst_slack -min] >= $hold_floor
+                    && ($tns > $best_tns + 1e-4 || ($tns > $best_tns - 1e-4 && $wns > $best_wns + 1e-4))} {
+                set best $other
+                set best_tns $tns
+                set best_wns $wns
+            }
+        }
+        $inst swapMaster $best
+        if {$best ne $master} {
+            lappend resized $inst
+            incr stepped
+        }
+    }
 
     # Legalize the resized cells and the repeaters alone
     set movable [lmap inst $resized { $inst getName }]
@@ -195,7 +267,7 @@ for {set limits_pass 1} {$limits_pass <= 2} {incr limits_pass} {
         }
     }
     global_route -end_incremental
-    utl::info FLW 921 "pass $limits_pass: [llength $limit_nets] nets over limits, [llength $resized] cells sized up or added ([llength $repeaters] repeaters), [llength $reroute] nets routed again"
+    utl::info FLW 921 "pass $limits_pass: [llength $limit_nets] nets over limits, [llength $setup_cells] slow stages on setup paths, [llength $resized] cells sized up or added ([llength $repeaters] repeaters, $stepped a size up for setup), [llength $reroute] nets routed again"
 
     # The router stops early where its count of violations falls too slowly, and goes on from its
     # own wires when called again. Once it left one short between two rerouted nets, on which
