@@ -52,6 +52,11 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export SETUP_SLACK_MARGIN = -10.0
 export REPAIR_SETUP_MARGIN = 0.0
 
+# Wire resistance and capacitance for estimates, per corner: fitted to the sign-off's maximum-RC
+# (slow) and minimum-RC (fast) extraction of a routed layout of this design (runs/layer-rc.rst).
+# The platform's values read 0.80 of the capacitance and 0.74 of the resistance at ss.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
 # Routing layers: signals on met1 to met4, met5 carries power only
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
