@@ -7,11 +7,40 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
+# Extraction as the sign-off does it: the sign-off's extractor on the written DEF, the slow scene
+# with the kit's maximum-RC rules and the fast scene with its minimum-RC rules, and the
+# sign-off's cut resistances (scripts/extract_rc.tcl). The flow platform's nominal rules read
+# the capture-tap and register-file paths 0.26 and 0.35 ns faster than the sign-off, and the
+# router's own extractor, given the same rules, read small nets 13% heavier (runs/correlation.rst).
+set ::eco_project [file normalize [file join $::env(CONSTRAINTS_DIR) ..]]
+set ::eco_kit [file dirname [lindex $::env(ADDITIONAL_LEFS) 0]]
+set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set ::eco_rules [dict create slow $rules_dir/rules.openrcx.sky130A.max.calibre \
+    fast $rules_dir/rules.openrcx.sky130A.min.calibre]
+foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+
 proc eco_extract {name} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef $::env(RESULTS_DIR)/5_4_eco_$name.spef
-    write_spef $spef
-    read_spef $spef
+    set base $::env(RESULTS_DIR)/5_4_eco_$name
+    write_def $base.def
+    foreach {scene corner} {slow ss fast ff} {
+        file delete -force ${base}_$scene.status
+        exec sh -c "DEF=$base.def CORNER=$corner KIT_DIR=$::eco_kit SPEF_OUT=${base}_$scene.spef \
+            openroad -exit -no_init -threads 1 $::eco_project/scripts/extract_rc.tcl > ${base}_$scene.log 2>&1; \
+            echo \$? > ${base}_$scene.status" &
+    }
+    foreach scene {slow fast} {
+        while {![file exists ${base}_$scene.status]} {
+            after 2000
+        }
+        set status [string trim [exec cat ${base}_$scene.status]]
+        if {$status ne "0"} {
+            error "ECO: extraction of $name at $scene exited $status (${base}_$scene.log)"
+        }
+        read_spef -corner $scene ${base}_$scene.spef
+    }
+    file delete $base.def
 }
 
 proc eco_report {label} {
@@ -32,9 +61,8 @@ proc eco_report {label} {
 eco_extract before
 eco_report before
 
-# Setup is repaired to a margin over our own extraction. Sign-off's extraction read the routed
-# capture-tap paths 0.26 ns slower than ours (-0.315 against -0.051 ns at ss).
-set ::eco_setup_margin 0.3
+# Setup is repaired to a small margin over the extraction, which now reads as the sign-off's
+set ::eco_setup_margin 0.1
 set missed [expr {[worst_slack -max] < $::eco_setup_margin || [worst_slack -min] < 0}]
 set limits [llength [split [string trim [exec cat $::env(REPORTS_DIR)/5_4_eco_before_drv.rpt]] \n]]
 if {$missed || $limits > 1} {

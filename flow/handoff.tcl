@@ -66,7 +66,10 @@ if {$view eq "arrivals"} {
     exit
 }
 
-# Parasitics with the corner's own RC rules
+# Parasitics with the corner's own RC rules and the sign-off's cut resistances (ohms a cut)
+foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file $::env(RC_RULES)
 write_spef $handoff_dir/aisrx_$corner.spef

@@ -21,6 +21,10 @@ if {$routed <= 1000} {
     exit 1
 }
 
+# Cut resistances in ohms, as the sign-off's extraction sets them
+foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file $rules
 file mkdir [file dirname $spef_out]
