@@ -229,6 +229,17 @@ Every flip-flop is a scan flip-flop, swapped in after the floorplan and stitched
 no lockup latches are needed. No chain ends on a synchronizer's first stage. Clock gates are the
 kit's scan clock-gate cell, whose test enable is ``scan_en``.
 
+Each chain starts at the flop of its domain nearest its ``scan_in`` pin and ends at the one
+nearest its ``scan_out`` pin, since the port paths carry the functional port budget. In
+``func`` at ss a ``scan_in`` path has 9.77 ns less the 4.9 ns input delay, 0.3 ns of
+uncertainty, the scan input's 0.61 ns setup, the port delay cell (0.32 ns) and up to 0.3 ns of
+capture clock before the mean arrival, about 3.3 ns. The repeated route of the release 1.0
+layout's chain 4 took 1.16 ns per mm of distance from the pin, so about 2.8 mm is in reach. We
+allow 1.8 mm, two thirds of it, for detours round the SRAM rows and for the clock's spread
+between layouts. The floorplan check reports the head and tail distance of every chain and
+fails above 1.8 mm. The ``apb_clk`` chain is the farthest, since its flops lie in the spine
+about 1.7 mm from the test pins; every other chain ends within a few hundred microns.
+
 Floorplan
 ---------
 

@@ -122,8 +122,44 @@ foreach port [dict keys $domains] {
     }
 }
 
-# Split each domain's serpentine into equal chains. The band height is about twice the mean
-# distance between the domain's flops, so that neighbours in a chain are neighbours on the die.
+# Centre of a cell or a port, in database units
+proc scan::centre {object} {
+    set box [$object getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The flop of a list nearest a port, leaving out synchronizer first stages; -1 if there is none
+proc scan::nearest {flops bterm} {
+    lassign [centre $bterm] pin_x pin_y
+    set best -1
+    set best_distance 0
+    set index 0
+    foreach inst $flops {
+        if {![is_first_stage $inst]} {
+            lassign [centre $inst] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$best < 0 || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+        }
+        incr index
+    }
+    return $best
+}
+
+proc scan::distance {a b} {
+    lassign [centre $a] ax ay
+    lassign [centre $b] bx by
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# Each chain starts at the flop nearest its scan_in port and ends at the one nearest its
+# scan_out port, so that the port paths stay short; a head 2.5 mm from its port missed setup.
+# The other flops of a domain go in serpentine order into equal pieces, one a chain, each turned
+# so that its nearer end follows the head. The band height of the serpentine is about twice the
+# mean distance between the domain's flops, so that neighbours in a chain are neighbours on the
+# die. Heads and tails are never synchronizer first stages.
 set chains {}
 set chain_clocks {}
 dict for {port count} $chain_plan {
@@ -138,31 +174,43 @@ dict for {port count} $chain_plan {
     set band [expr {max(int(2 * sqrt(double($span_x) * $span_y / [llength $flops])), 10 * $dbu)}]
     set order [scan::serpentine $flops $band]
 
+    set first_index [llength $chains]
+    set heads {}
+    set tails {}
+    for {set index 0} {$index < $count} {incr index} {
+        foreach end {in out} {
+            set bterm [$block findBTerm "scan_${end}\[[expr {$first_index + $index}]\]"]
+            if {$bterm eq "NULL"} {
+                error "scan_stitch: no port scan_${end}\[[expr {$first_index + $index}]\]"
+            }
+            set picked [scan::nearest $order $bterm]
+            if {$picked < 0} {
+                error "scan_stitch: $port has too few flops outside synchronizers for $count chains"
+            }
+            if {$end eq "in"} {
+                lappend heads [lindex $order $picked]
+            } else {
+                lappend tails [lindex $order $picked]
+            }
+            set order [lreplace $order $picked $picked]
+        }
+    }
+
     set total [llength $order]
     for {set index 0} {$index < $count} {incr index} {
         set first [expr {$index * $total / $count}]
         set last [expr {($index + 1) * $total / $count - 1}]
-        set chain [lrange $order $first $last]
-
-        # No chain ends on a synchronizer's first stage, at either port: such a flop moves inward
-        # by swapping with its neighbour
-        for {set end 0} {$end < 2} {incr end} {
-            set position [expr {$end ? [llength $chain] - 1 : 0}]
-            set step [expr {$end ? -1 : 1}]
-            set other $position
-            while {[scan::is_first_stage [lindex $chain $other]]} {
-                incr other $step
-                if {$other < 0 || $other >= [llength $chain]} {
-                    error "scan_stitch: chain [llength $chains] holds only synchronizer first stages"
-                }
-            }
-            if {$other != $position} {
-                set moved [lindex $chain $position]
-                lset chain $position [lindex $chain $other]
-                lset chain $other $moved
+        set piece [lrange $order $first $last]
+        set head [lindex $heads $index]
+        set tail [lindex $tails $index]
+        if {[llength $piece] > 1} {
+            set straight [expr {[scan::distance $head [lindex $piece 0]] + [scan::distance [lindex $piece end] $tail]}]
+            set turned [expr {[scan::distance $head [lindex $piece end]] + [scan::distance [lindex $piece 0] $tail]}]
+            if {$turned < $straight} {
+                set piece [lreverse $piece]
             }
         }
-        lappend chains $chain
+        lappend chains [list $head {*}$piece $tail]
         lappend chain_clocks $port
     }
 }

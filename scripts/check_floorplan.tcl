@@ -557,6 +557,19 @@ if {$scan && $stitched == $scan} {
     set on_chain [dict create]
     set lengths [dict create]
     set chain_faults 0
+
+    # Head and tail within reach of their ports (specification, Scan chains)
+    set chain_end_reach 1800.0
+    set end_distances {}
+    proc distance_um {bterm inst} {
+        global dbu
+        set pin [$bterm getBBox]
+        set box [$inst getBBox]
+        set dx [expr {([$pin xMin] + [$pin xMax] - [$box xMin] - [$box xMax]) / 2.0}]
+        set dy [expr {([$pin yMin] + [$pin yMax] - [$box yMin] - [$box yMax]) / 2.0}]
+        return [expr {(abs($dx) + abs($dy)) / $dbu}]
+    }
+
     for {set index 0} {$index < [llength $chain_clocks]} {incr index} {
         set clock [lindex $chain_clocks $index]
         set bterm [$block findBTerm "scan_in\[$index\]"]
@@ -592,6 +605,9 @@ if {$scan && $stitched == $scan} {
                 break
             }
             dict set on_chain $next $index
+            if {$length == 0} {
+                set head $next
+            }
             if {$length == 0 && [regexp $first_stage [$next getName]]} {
                 fail "scan: chain $index starts on the synchronizer stage [$next getName]"
             }
@@ -613,6 +629,16 @@ if {$scan && $stitched == $scan} {
         if {$ended && $last ne "" && [regexp $first_stage [$last getName]]} {
             fail "scan: chain $index ends on the synchronizer stage [$last getName]"
         }
+        if {$ended && $last ne ""} {
+            set head_distance [distance_um $bterm $head]
+            set tail_distance [distance_um [$block findBTerm "scan_out\[$index\]"] $last]
+            lappend end_distances [format "%d:%.0f/%.0f" $index $head_distance $tail_distance]
+            if {$head_distance > $chain_end_reach || $tail_distance > $chain_end_reach} {
+                fail [format "scan: chain %d head %.0f um from scan_in, tail %.0f um from scan_out (reach %.0f um)" \
+                    $index $head_distance $tail_distance $chain_end_reach]
+                incr chain_faults
+            }
+        }
         dict lappend lengths $clock $length
     }
     if {[dict size $on_chain] != $scan} {
@@ -626,6 +652,7 @@ if {$scan && $stitched == $scan} {
     if {!$chain_faults && [dict size $on_chain] == $scan} {
         pass "scan: [llength $chain_clocks] chains hold all $scan scan flops, lengths [dict values $lengths]"
     }
+    puts "scan: head/tail distance to the ports in um, by chain: $end_distances"
 }
 
 if {$failures} {

@@ -20,7 +20,8 @@ FINAL_DEF := $(RESULTS)/6_final.def
 BAD := $(PYTHON) tests/checks/bad_inputs.py
 
 FAIL_TESTS := fail-handoff-lef fail-handoff-sdc fail-handoff-reason fail-handoff-sta-source fail-handoff-sta-port \
-    fail-lane-order fail-floorplan-config fail-floorplan-keepout fail-gray-bus fail-clock-report
+    fail-lane-order fail-floorplan-config fail-floorplan-keepout fail-floorplan-scan-reach fail-gray-bus fail-clock-report \
+    fail-correlation
 
 .PHONY: fail-once $(FAIL_TESTS) handoff-sta-run
 
@@ -99,6 +100,19 @@ fail-floorplan-keepout:
 	$(BAD) def-move $(PLACED_DEF) 'u_core_rst.meta_n$$_DFF_P_' $(FAIL_DIR)/floorplan/keepout.def --to 100 100
 	$(call expect_failure,$@,DEF=$(FAIL_DIR)/floorplan/keepout.def KIT_DIR=$(KIT_DIR) \
 	    openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl,^FAIL: keep-out: [0-9]+ cells)
+
+# Floorplan and scan check: the head of chain 4 moved to the far side of channel A
+fail-floorplan-scan-reach:
+	@mkdir -p $(FAIL_DIR)/floorplan
+	$(BAD) def-move $(PLACED_DEF) "$$(awk -F'\t' '$$1 == 4 && $$2 == 0 { print $$4 }' $(RESULTS)/scan_chains.tsv)" \
+	    $(FAIL_DIR)/floorplan/scan_reach.def --to 2500 300
+	$(call expect_failure,$@,DEF=$(FAIL_DIR)/floorplan/scan_reach.def KIT_DIR=$(KIT_DIR) \
+	    openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl,^FAIL: scan: chain 4 head [0-9]+ um from scan_in)
+
+# Flow-against-sign-off table: a flow SPEF that does not exist
+fail-correlation:
+	$(call expect_failure,$@,$(PYTHON) scripts/correlation.py $(FINAL_DEF) $(FAIL_DIR)/missing.spef \
+	    build/signoff/aisrx $(FAIL_DIR)/correlation $(FAIL_DIR)/correlation/table.txt,^correlation: no file)
 
 # Gray-bus report: one pointer bit of lane 0 routed 300 times its length, at ff in func
 fail-gray-bus:
