@@ -627,6 +627,19 @@ The SRAM macro has a typical Liberty view only. SRAM paths, the block's power an
 rest on that view and on 4 mW per macro, so these figures are estimates. At ss and ff the view
 is used with twice the cell derate, as the Timing views section describes.
 
+The macro's LEF has no antenna data, so the flow's run-time copy gives each input pin the gate
+area behind it, which ``flow/sram_antenna.py`` extracts from the macro's GDS with KLayout. It
+sums every poly-over-diffusion gate that the pin's label reaches through the contacts, li1 and
+met1 to met4, over the whole hierarchy. Every ``addr0``, ``addr1``, ``din0``, ``wmask0``,
+``csb0``, ``csb1`` and ``web0`` pin drives 0.6 um2 (the D input of one register flop), and
+``clk0`` and ``clk1`` drive 0.222 um2 (the first stage of the clock driver). No input reaches
+diffusion. The figures agree with the kit's SPICE netlist of the macro on all 59 pins. Up to
+release 1.0 the copy gave every input 0.06 um2, a figure without a source, which overstated
+the antenna ratio of each net into the SRAM tenfold.
+
+Each SRAM data output drives one ``buf_4`` placed beside its pin, and the short net between
+them is dont_touch, so no repair can load the pin beyond its 27.56 fF limit.
+
 What is not closed
 ------------------
 

@@ -46,9 +46,20 @@ $(KIT_DIR)/$(SRAM).lib: $(SRAM_VIEWS)/lib/$(SRAM)_TT_1p8V_25C.lib
 	@mkdir -p $(@D)
 	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
 
-$(KIT_DIR)/$(SRAM).lef: $(SRAM_VIEWS)/lef/$(SRAM).lef
+# Gate area behind each input pin, from flow/sram_antenna.tsv, which flow/sram_antenna.py
+# extracts from the macro's GDS
+$(KIT_DIR)/$(SRAM).lef: $(SRAM_VIEWS)/lef/$(SRAM).lef flow/sram_antenna.tsv
 	@mkdir -p $(@D)
-	awk '/DIRECTION INPUT/ { print; print "      ANTENNAGATEAREA 0.06 ;"; next } { print }' $< > $@
+	awk 'FNR == NR { if ($$1 !~ /^#/) { gate[$$1] = $$2; diff[$$1] = $$3 }; next } \
+	    $$1 == "PIN" { pin = $$2 } \
+	    /DIRECTION INPUT/ { \
+	        if (!(pin in gate)) { print "no antenna figures for " pin > "/dev/stderr"; failed = 1; exit 1 } \
+	        print; print "      ANTENNAGATEAREA " gate[pin] " ;"; \
+	        if (diff[pin] > 0) print "      ANTENNADIFFAREA " diff[pin] " ;"; \
+	        used++; next } \
+	    { print } \
+	    END { if (!failed && used != length(gate)) { print used " input pins for " length(gate) " table rows" > "/dev/stderr"; exit 1 } }' \
+	    flow/sram_antenna.tsv $< > $@ || { rm -f $@; exit 1; }
 
 KIT_VIEWS := $(KIT_DIR)/$(SRAM).lib $(KIT_DIR)/$(SRAM).lef
 
@@ -74,7 +85,7 @@ $(SYNTH_DIR)/cell_area.txt: $(SYNTH_DIR)/done flow/outline.tcl
 	@cat $@
 
 # Floorplan: netlist into the database, outline, keep-out, scan swap, fence, macros, taps, grid
-FLOORPLAN_INPUTS = $(SYNTH_DIR)/done $(SYNTH_DIR)/cell_area.txt flow/config.mk flow/outline.tcl flow/pins.tcl \
+FLOORPLAN_INPUTS = $(SYNTH_DIR)/done $(SYNTH_DIR)/cell_area.txt flow/config.mk flow/layer_rc.tcl flow/outline.tcl flow/pins.tcl \
     flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl \
     flow/layers.tcl $(wildcard constraints/*.sdc) tools/tools.mk $(KIT_VIEWS)
 
@@ -92,7 +103,7 @@ floorplan: $(STAMPS)/floorplan.done
 
 # Placement: global and detailed placement, repair, then a DEF for the open tools and sign-off
 PLACE_INPUTS = $(STAMPS)/floorplan.done flow/config.mk flow/layers.tcl flow/write_def.tcl \
-    flow/global_place.tcl flow/mac_pull.tcl flow/read_registers.tcl flow/scan_stitch.tcl flow/detail_place.tcl \
+    flow/global_place.tcl flow/mac_pull.tcl flow/read_registers.tcl flow/sram_outputs.tcl flow/scan_stitch.tcl flow/detail_place.tcl \
     flow/fence_join.tcl flow/place_repair.tcl flow/reset_tree.tcl flow/outline.tcl flow/report_place.tcl tools/tools.mk
 
 $(STAMPS)/place.key: FORCE $(STAMPS)/floorplan.done

@@ -1,0 +1,165 @@
+"""Gate and diffusion area behind every input pin of the SRAM macro, from its GDS."""
+# The whole macro is extracted, so each figure counts every gate (poly over diff) and every
+# source or drain (diff outside poly) on the pin's net, at every level of the hierarchy.
+import sys
+
+import klayout.db as db
+
+LABEL_DATATYPES = (5, 16)
+METALS = {"met1": 68, "met2": 69, "met3": 70, "met4": 71}
+
+
+def fail(message):
+    print(f"sram_antenna: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def figure(area):
+    return f"{area:.6f}".rstrip("0").rstrip(".")
+
+
+if len(sys.argv) != 4:
+    fail("usage: sram_antenna.py <macro.gds> <macro.lef> <table.tsv>")
+gds_path, lef_path, table_path = sys.argv[1:]
+
+# Input pins from the LEF
+macro = None
+pin = None
+inputs = []
+try:
+    with open(lef_path) as lef:
+        lef_lines = lef.readlines()
+except OSError as error:
+    fail(f"cannot read {lef_path}: {error.strerror}")
+for line in lef_lines:
+    words = line.split()
+    if len(words) >= 2 and words[0] == "MACRO":
+        if macro is not None:
+            fail(f"{lef_path} holds more than one macro")
+        macro = words[1]
+    elif len(words) >= 2 and words[0] == "PIN":
+        pin = words[1]
+    elif words[:2] == ["DIRECTION", "INPUT"] and pin is not None:
+        inputs.append(pin)
+if macro is None or not inputs:
+    fail(f"no macro with input pins in {lef_path}")
+
+# Layout
+layout = db.Layout()
+try:
+    layout.read(gds_path)
+except RuntimeError as error:
+    fail(f"cannot read {gds_path}: {error}")
+tops = [cell.name for cell in layout.top_cells()]
+if tops != [macro]:
+    fail(f"{gds_path} has top cells {tops}, expected {macro}")
+top = layout.top_cell()
+dbu = layout.dbu
+
+# Pin labels of the top cell
+labels = {}
+for name, number in METALS.items():
+    for datatype in LABEL_DATATYPES:
+        index = layout.find_layer(number, datatype)
+        if index is None:
+            continue
+        for shape in top.shapes(index).each(db.Shapes.STexts):
+            labels.setdefault(shape.text_string, []).append((name, shape.text_pos))
+
+# Connectivity
+extractor = db.LayoutToNetlist(db.RecursiveShapeIterator(layout, top, []))
+extractor.threads = 1
+
+
+def drawn(name, number, datatype):
+    if layout.find_layer(number, datatype) is None:
+        fail(f"{gds_path} has no {name} ({number}/{datatype}) shapes")
+    return extractor.make_layer(layout.layer(number, datatype), name)
+
+
+diff = drawn("diff", 65, 20)
+tap = drawn("tap", 65, 44)
+poly = drawn("poly", 66, 20)
+stack = [
+    poly,
+    drawn("licon", 66, 44),
+    drawn("li1", 67, 20),
+    drawn("mcon", 67, 44),
+    drawn("met1", 68, 20),
+    drawn("via", 68, 44),
+    drawn("met2", 69, 20),
+    drawn("via2", 69, 44),
+    drawn("met3", 70, 20),
+    drawn("via3", 70, 44),
+    drawn("met4", 71, 20),
+]
+licon = stack[1]
+metal_layers = {"met1": stack[4], "met2": stack[6], "met3": stack[8], "met4": stack[10]}
+
+# Gates hang on poly only. Diffusion is cut at the gate edges and joins the net through licon,
+# so a transistor's source and drain stay apart.
+gate = poly & diff
+extractor.register(gate, "gate")
+junction = diff - poly
+extractor.register(junction, "junction")
+
+for layer in stack + [gate, junction, tap]:
+    extractor.connect(layer)
+for lower, upper in zip(stack, stack[1:]):
+    extractor.connect(lower, upper)
+extractor.connect(gate, poly)
+extractor.connect(junction, licon)
+extractor.connect(tap, licon)
+extractor.extract_netlist()
+
+# Areas per input pin
+rows = []
+owners = {}
+errors = []
+for name in inputs:
+    if name not in labels:
+        errors.append(f"{name}: no pin label in {gds_path}")
+        continue
+    nets = {}
+    for metal, position in labels[name]:
+        net = extractor.probe_net(metal_layers[metal], position)
+        if net is None:
+            errors.append(f"{name}: label on {metal} at {position} touches no {metal} shape")
+            continue
+        nets[(net.circuit().name, net.cluster_id)] = net
+    if len(nets) != 1:
+        if nets:
+            errors.append(f"{name}: labels sit on {len(nets)} separate nets")
+        continue
+    key, net = next(iter(nets.items()))
+    if key in owners:
+        errors.append(f"{name}: same net as {owners[key]}")
+        continue
+    owners[key] = name
+
+    def area(layer):
+        return extractor.shapes_of_net(net, layer, True).area() * dbu * dbu
+
+    gate_area = area(gate)
+    diff_area = area(junction)
+    if gate_area <= 0:
+        errors.append(f"{name}: no gate on its net")
+    if area(tap) > 0:
+        errors.append(f"{name}: net reaches a well tap")
+    rows.append((name, gate_area, diff_area))
+    print(f"{name:12} gate {figure(gate_area):>8} um2  diff {figure(diff_area):>8} um2")
+
+if errors:
+    for message in errors:
+        print(f"sram_antenna: {message}", file=sys.stderr)
+    fail(f"{len(errors)} of {len(inputs)} input pins failed, no table written")
+
+# Table
+with open(table_path, "w") as table:
+    table.write(f"# Generated by flow/sram_antenna.py: $PYTHON_EXE flow/sram_antenna.py "
+                f"$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/{macro}.gds "
+                f"$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lef/{macro}.lef {table_path}\n")
+    table.write("# pin\tgate_um2\tdiff_um2\n")
+    for name, gate_area, diff_area in rows:
+        table.write(f"{name}\t{figure(gate_area)}\t{figure(diff_area)}\n")
+print(f"{len(rows)} input pins of {macro} written to {table_path}")
