@@ -192,12 +192,18 @@ at ff.
 Open items
 ----------
 
-* Verilator's zero-delay netlist runs failed with ``stream word changed while stalled``, 6 and 7
-  times in the 42 rounds on both layouts, while every latency was 5. The same builds fail the
-  ``test=resets`` run, which has no reset rounds, in the same way, 3 times and at the same times
-  on both layouts, and the unit-delay and SDF runs of the same netlists pass. The cause was not
-  traced. A likely one is the latch inside the PDK's clock gate model, whose new value Verilator
-  can pass to a flip-flop clocked on the edge that opens it.
+* Verilator's zero-delay netlist runs failed with ``stream word changed while stalled``. The
+  cause, traced later from a waveform of ``test=resets`` seed 1, is a race in the simulator and
+  not in the design. The kit's flip-flop primitives update with blocking assignments in the same
+  pass as the bench's clocked blocks, and Verilator split the stream checker so that
+  ``stream_stalled`` read ``m_axis_tvalid`` after the edge while ``stalled_data`` read
+  ``m_axis_tdata`` before it. Every error followed a packet whose first word met ``tready`` low
+  (3 of 3 in ``test=resets`` seed 1, 9 of 9 and 6 of 6 in the latency runs of seeds 4 and 5 on
+  the release netlist). The clock gates are not in the failing path, which runs on ungated
+  leaves. ``tb/models/sky130_fd_sc_hd__udp_dff.v`` now replaces the three flip-flop primitives
+  with nonblocking models in the Verilator netlist build only, and those four runs (and
+  ``test=ingress`` seed 1) then pass on the release netlist. The workload, correction, inject
+  and errors runs were not run in that build, and no faulty netlist was run through it.
 * The SDF runs release the core reset at a fixed point of the cycle, and the tt corner was not
   run.
 * The SDF from the timer gives the clear arc of each reset flip-flop an empty rise and a zero

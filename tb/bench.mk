@@ -75,6 +75,7 @@ CORNER ?= ss
 
 CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 NETLIST_CELLS := $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v
+VERILATOR_FLOPS := tb/models/sky130_fd_sc_hd__udp_dff.v
 
 # The bench reads one size from the RTL package, which holds no logic
 NETLIST_FILES = rtl/aisrx_pkg.sv tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v $(BENCH_NETLIST) tb/aisrx_tb.sv
@@ -110,12 +111,13 @@ bench-netlist: netlist-inputs
 	$(call netlist_runs,unit,$(call netlist_bench_unit,$(NETLIST_CELLS),$(NETLIST_FILES),$$seed,$(NETLIST_ARGS)))
 
 # Zero delay in Verilator, from random register values. The build takes about 25 minutes on
-# 4 threads.
-$(NETLIST_DIR)/verilator/aisrx_tb: $(BENCH_NETLIST) tb/aisrx_tb.sv | netlist-inputs
+# 4 threads. The flip-flops come from our own nonblocking models, listed ahead of the kit's
+# primitives: with the kit's UDPs the bench sampled some ports after the edge that changed them.
+$(NETLIST_DIR)/verilator/aisrx_tb: $(BENCH_NETLIST) tb/aisrx_tb.sv $(VERILATOR_FLOPS) | netlist-inputs
 	@mkdir -p $(@D)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module aisrx_tb -j 4 \
 	  --x-initial unique --x-assign unique -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(@D) -o aisrx_tb \
-	  $(NETLIST_CELLS) $(NETLIST_FILES) > $(NETLIST_DIR)/verilator.log 2>&1 || { tail -5 $(NETLIST_DIR)/verilator.log; exit 1; }
+	  $(VERILATOR_FLOPS) $(NETLIST_CELLS) $(NETLIST_FILES) > $(NETLIST_DIR)/verilator.log 2>&1 || { tail -5 $(NETLIST_DIR)/verilator.log; exit 1; }
 
 bench-netlist-verilator: $(NETLIST_DIR)/verilator/aisrx_tb
 	$(call netlist_runs,verilator,$(NETLIST_DIR)/verilator/aisrx_tb +verilator+rand+reset+2 +verilator+seed+$$seed $(NETLIST_ARGS))
