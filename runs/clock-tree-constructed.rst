@@ -59,6 +59,31 @@ Results
      - 3.093 to 4.118
      - 1.025
 
+.. list-table:: Variant 13, arrival at each level at ss (ns; late, inverting levels without the half period)
+   :header-rows: 1
+
+   * - Level
+     - Tree step, estimated
+     - Routed, extracted
+   * - third trunk point (3 inverters)
+     - 1.00
+     - 1.03 to 1.09
+   * - hubs (12)
+     - 1.44 to 1.53
+     - 1.41 to 1.56
+   * - relays (12)
+     - 1.74 to 1.82
+     - 1.82 to 2.03
+   * - comb drivers (12)
+     - 2.15 to 2.28
+     - 2.17 to 2.43
+   * - taps (36)
+     - 2.44 to 2.84
+     - 2.53 to 2.99
+   * - registers and SRAM clock pins
+     - 3.20 to 3.76
+     - 3.41 to 4.06
+
 Variant 13 meets the insertion aim (4.063 ns against 4.2) and misses the skew (0.657 ns against
 0.5). Routed, the tap outputs spread over 0.46 ns: 2.53 to 2.99 ns, the late ones in the east of
 the spine and of channel B behind a comb at 2.43 ns. The lane and APB trees pass their targets.
