@@ -82,5 +82,15 @@ if {$missed || $limits > 1} {
     puts "ECO: nothing to repair"
 }
 
+# Routing is done, so the mcon blockages of flow/mcon_keepout.tcl go
+set removed 0
+foreach obstruction [[ord::get_db_block] getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq "mcon"} {
+        odb::dbObstruction_destroy $obstruction
+        incr removed
+    }
+}
+utl::info FLW 923 "$removed mcon blockages removed"
+
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -161,7 +161,7 @@ cts: $(STAMPS)/cts.done
 
 # Global route, its repair and the antenna repair. Detailed routing starts only from a global
 # route without overflow, which the router refuses otherwise.
-GRT_INPUTS = $(STAMPS)/cts.done flow/config.mk flow/global_route.tcl flow/antennas.tcl tools/tools.mk tools/layout.mk
+GRT_INPUTS = $(STAMPS)/cts.done flow/config.mk flow/global_route.tcl flow/antennas.tcl flow/mcon_keepout.tcl tools/tools.mk tools/layout.mk
 
 $(STAMPS)/grt.key: FORCE $(STAMPS)/cts.done
 	$(call content_key,$@,$(GRT_INPUTS),)
