@@ -10,9 +10,6 @@ HANDOFF_MODES := func shift
 HANDOFF_CELL_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 HANDOFF_NOTES := $(HANDOFF)/notes
 
-# RC rules by corner: the slow view takes the maximum, the fast view the minimum
-handoff_rc = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(if $(filter ss_%,$(1)),max,$(if $(filter ff_%,$(1)),min,nom)).calibre
-
 HANDOFF_STA_RUNS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(mode)_%))
 HANDOFF_DONE := $(addprefix $(HANDOFF_WORK)/,copies.done views_sdc.done blackbox.done lane_pins.done lef.done \
     clock_arrival.done constraints.done) $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/%.done) \
@@ -83,8 +80,8 @@ $(HANDOFF_WORK)/lef.done: $(HANDOFF_WORK)/lef.key
 
 # Parasitics and timing view, one session a corner with that corner's cell library alone
 handoff_corner_inputs = $(STAMPS)/finish.done $(HANDOFF_WORK)/views_sdc.done flow/handoff.tcl tools/tools.mk \
-    $(KIT_DIR)/$(SRAM).lib $(HANDOFF_CELL_LIBS)/sky130_fd_sc_hd__$(1).lib $(call handoff_rc,$(1))
-handoff_corner_env = PDK_ROOT=$(PDK_ROOT) KIT_DIR=$(KIT_DIR) RC_RULES=$(call handoff_rc,$(1)) \
+    $(KIT_DIR)/$(SRAM).lib $(HANDOFF_CELL_LIBS)/sky130_fd_sc_hd__$(1).lib scripts/extract_rc.tcl scripts/layout_views.tcl
+handoff_corner_env = PDK_ROOT=$(PDK_ROOT) KIT_DIR=$(KIT_DIR) \
     VIEW_SDC=$(HANDOFF_WORK)/func_views.sdc
 
 $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/%.key): $(HANDOFF_WORK)/%.key: FORCE $(STAMPS)/finish.done \

@@ -66,13 +66,15 @@ if {$view eq "arrivals"} {
     exit
 }
 
-# Parasitics with the corner's own RC rules and the sign-off's cut resistances (ohms a cut)
-foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 $corner
-extract_parasitics -ext_model_file $::env(RC_RULES)
-write_spef $handoff_dir/aisrx_$corner.spef
+# Parasitics from the sign-off's extractor, with the corner's rules and the sign-off's cut
+# resistances (scripts/extract_rc.tcl on the final DEF). The layout tool's own extractor read
+# small nets 13% heavier with the same rules, and the view timed setup at ss 0.2 ns worse than
+# the sign-off.
+set short_corner [dict get {ss_100C_1v60 ss tt_025C_1v80 tt ff_n40C_1v95 ff} $corner]
+set project_dir [file normalize [file join [file dirname [info script]] ..]]
+exec sh -c "DEF=$results_dir/6_final.def CORNER=$short_corner KIT_DIR=$::env(KIT_DIR) \
+    SPEF_OUT=$handoff_dir/aisrx_$corner.spef openroad -exit -no_init -threads 1 \
+    $project_dir/scripts/extract_rc.tcl > $handoff_dir/work/${corner}_extract.log 2>&1"
 read_spef $handoff_dir/aisrx_$corner.spef
 
 # Functional constraints without set_driving_cell, which would put the slow buffer's delay into

@@ -73,11 +73,13 @@ foreach line [lrange [split $annotation \n] 1 end] {
     if {$name eq "" || [string match "Found *" $name]} {
         continue
     }
+    # A port's net carries the port's name; the timer takes no port in get_nets -of_objects
     set pin [get_pins -quiet $name]
-    if {![llength $pin]} {
-        set pin [get_ports -quiet $name]
+    if {[llength $pin]} {
+        set net [get_nets -quiet -of_objects $pin]
+    } else {
+        set net [get_nets -quiet $name]
     }
-    set net [get_nets -quiet -of_objects $pin]
     set loads 0
     if {[llength $net] && $net ne "NULL"} {
         set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
