@@ -8,10 +8,10 @@ needs to place, connect and time it. The ports themselves are specified in the i
 specification, and the README gives the measured results against every target.
 
 The figures come from ``make handoff-notes``, which writes them from the routed layout and the
-hand-off views into ``build/handoff/notes/figures.rst``. They are the figures of the release 1.0
-layout, which ``make layout`` builds from the release commit. Its final DEF has the SHA-256
-``603a29a8cf674068e2da822fcf0ee6c3ec7410b8f239e4fd2934ab60d03b8665``, and the hand-off netlist
-holds 114,419 instances, of which 14 are SRAMs and 193 are antenna diodes. Check them against the
+hand-off views into ``build/handoff/notes/figures.rst``. They are the figures of the release 1.1
+layout, which ``make layout`` builds from commit 095e0f1. Its final DEF has the SHA-256
+``25a800c3e510604fe4775299f5dbd311d98961bd3f0d9d310e407b8aceabea3f``, and the hand-off netlist
+holds 118,024 instances, of which 14 are SRAMs and 94 are antenna diodes. Check them against the
 views you receive.
 
 Outline and pin sides
@@ -201,47 +201,47 @@ midpoint of each register's early and late arrival, averaged over the registers.
    * - ``core_clk``
      - 9.765625
      - 17,487
-     - 4.184 / 5.215 / 4.664
-     - 2.313 / 2.828 / 2.568
-     - 1.542 / 1.878 / 1.709
+     - 4.263 / 5.463 / 4.727
+     - 2.398 / 3.104 / 2.667
+     - 1.614 / 2.060 / 1.792
    * - ``lane_clk0``
      - 9.765625
      - 451
-     - 1.921 / 2.228 / 2.057
-     - 1.034 / 1.199 / 1.111
-     - 0.673 / 0.787 / 0.724
+     - 2.038 / 2.376 / 2.206
+     - 1.098 / 1.288 / 1.195
+     - 0.718 / 0.848 / 0.781
    * - ``lane_clk1``
      - 9.765625
      - 451
-     - 1.760 / 2.114 / 1.915
-     - 0.942 / 1.122 / 1.024
-     - 0.611 / 0.737 / 0.665
+     - 2.058 / 2.433 / 2.235
+     - 1.114 / 1.315 / 1.207
+     - 0.726 / 0.856 / 0.785
    * - ``lane_clk2``
      - 9.765625
      - 451
-     - 1.601 / 2.016 / 1.828
-     - 0.878 / 1.086 / 0.991
-     - 0.580 / 0.708 / 0.647
+     - 1.853 / 2.436 / 2.040
+     - 1.003 / 1.315 / 1.110
+     - 0.653 / 0.845 / 0.723
    * - ``lane_clk3``
      - 9.765625
      - 451
-     - 2.287 / 2.875 / 2.519
-     - 1.236 / 1.530 / 1.357
-     - 0.823 / 0.999 / 0.896
+     - 2.454 / 3.189 / 2.691
+     - 1.348 / 1.747 / 1.480
+     - 0.901 / 1.154 / 0.985
    * - ``apb_clk``
      - 20.0
      - 88
-     - 1.492 / 1.705 / 1.609
-     - 0.818 / 0.947 / 0.890
-     - 0.542 / 0.631 / 0.592
+     - 1.924 / 2.140 / 2.033
+     - 1.081 / 1.204 / 1.143
+     - 0.706 / 0.788 / 0.748
 
 The lane clocks and ``apb_clk`` are asynchronous to ``core_clk`` and to each other, and every
 crossing between them is inside the block. The chip needs no timing relation between them.
 
 ``core_clk`` and ``apb_clk`` also clock chip logic (the host DMA on the stream and the control
 fabric on APB). Balance the chip's trees so that each of these pins is reached earlier than the
-chip's own sinks by the block's mean insertion delay, at the slow corner 4.664 ns for
-``core_clk`` and 1.609 ns for ``apb_clk``. A chip tree that ends at the ``core_clk`` pin with zero
+chip's own sinks by the block's mean insertion delay, at the slow corner 4.727 ns for
+``core_clk`` and 2.033 ns for ``apb_clk``. A chip tree that ends at the ``core_clk`` pin with zero
 skew would leave the stream about 4.7 ns late.
 
 In scan shift every clock runs at 25 MHz. There are 21 chains (16 on ``core_clk``, one on each
@@ -318,81 +318,81 @@ budgets above (functional mode, in ns):
      - ff_n40C_1v95
    * - Lane data and flag
      - setup / hold
-     - 5.08 / 0.53
-     - 2.45 / 0.34
-     - 1.52 / 0.27
+     - 4.97 / 0.41
+     - 2.54 / 0.29
+     - 1.60 / 0.23
    * -
      - slack setup / hold
-     - 0.36 / 0.44
-     - 3.00 / 0.64
-     - 3.94 / 0.69
+     - 0.57 / 0.60
+     - 2.97 / 0.69
+     - 3.89 / 0.73
    * - Stream outputs
      - clock to output, earliest to latest
-     - 5.89 to 6.71
-     - 3.23 to 3.64
-     - 2.13 to 2.36
+     - 6.22 to 6.83
+     - 3.47 to 3.78
+     - 2.29 to 2.48
    * -
      - slack setup / hold
-     - 2.10 / 1.09
-     - 3.26 / 0.58
-     - 3.75 / 0.35
+     - 1.88 / 1.52
+     - 3.14 / 0.81
+     - 3.66 / 0.49
    * - ``m_axis_tready``
      - setup / hold
-     - -0.07 / 3.03
-     - -0.23 / 1.71
-     - -0.36 / 1.16
+     - -0.72 / 3.24
+     - -0.63 / 1.93
+     - -0.50 / 1.33
    * -
      - slack setup / hold
-     - -0.09 / 1.15
-     - 2.20 / 0.53
+     - 0.36 / 1.12
+     - 2.42 / 0.52
      - 3.20 / 0.30
    * - APB inputs
      - setup / hold
-     - 4.84 / 0.30
-     - 2.43 / 0.22
-     - 1.46 / 0.19
+     - 5.35 / 1.08
+     - 2.67 / 0.65
+     - 1.61 / 0.45
    * -
      - slack setup / hold
-     - 3.49 / 1.24
-     - 6.84 / 0.65
-     - 8.18 / 0.38
+     - 2.75 / 1.02
+     - 6.44 / 0.53
+     - 7.95 / 0.30
    * - APB outputs
      - clock to output, earliest to latest
-     - 3.17 to 4.31
-     - 1.75 to 2.28
-     - 1.15 to 1.46
+     - 4.58 to 6.37
+     - 2.54 to 3.38
+     - 1.63 to 2.11
    * -
      - slack setup / hold
-     - 6.24 / 1.61
-     - 7.76 / 0.82
-     - 8.38 / 0.50
+     - 4.58 / 2.48
+     - 6.89 / 1.33
+     - 7.85 / 0.82
    * - ``scan_in[k]``
      - setup / hold
-     - 2.69 / 2.87
-     - 1.31 / 1.67
-     - 0.79 / 1.12
+     - 1.00 / 3.59
+     - 0.44 / 2.09
+     - 0.21 / 1.43
    * -
      - slack setup / hold
-     - -0.25 / 1.41
-     - 2.12 / 0.67
-     - 2.96 / 0.45
+     - 2.08 / 0.58
+     - 3.33 / 0.25
+     - 3.78 / 0.15
    * - ``scan_out[k]``
      - clock to output, earliest to latest
-     - 2.97 to 8.02
-     - 1.55 to 4.34
-     - 0.99 to 2.81
+     - 2.57 to 6.45
+     - 1.35 to 3.55
+     - 0.88 to 2.35
    * -
      - slack setup / hold
-     - 0.60 / 0.79
-     - 2.45 / 0.39
-     - 3.23 / 0.23
+     - 2.46 / 0.86
+     - 3.47 / 0.42
+     - 3.86 / 0.25
 
-For example, at the slow corner the stream must be valid 9.766 - 4.9 - 0.3 = 4.57 ns after the
-mean ``core_clk`` arrival of 4.66 ns, that is 9.23 ns after the edge at the pin. The slow view
-gives 6.71 ns at the smallest load, and the timed netlist, with the 15 fF load of the
-constraints, leaves 2.10 ns. On a lane, data valid 4.0 ns after the edge plus the 5.08 ns setup
-at the pin makes 9.08 ns, which leaves 0.39 ns of the period after the 0.3 ns uncertainty for
-skew between the lane's clock and data wires on the chip. Hold at the lanes needs 0.53 ns
+For example, at the slow corner the stream must be valid 9.766 - 4.9 - 0.3 = 4.566 ns after the
+mean ``core_clk`` arrival of 4.727 ns, that is 9.293 ns after the edge at the pin. The slow view
+gives 6.83 ns at the smallest load, and the timed netlist, with the 15 fF load of the
+constraints, leaves 1.88 ns. On a lane, data valid 4.0 ns after the edge plus the 4.973 ns setup
+at the pin makes 8.973 ns, which leaves 0.493 ns of the period after the 0.3 ns uncertainty for
+skew between the lane's clock and data wires on the chip. Hold at the lanes needs 0.41 ns
 against the 1.0 ns at which the data may change.
 
 Power
@@ -489,7 +489,8 @@ its inputs changed.
    * - ``aisrx_ss_100C_1v60.lib``, ``aisrx_tt_025C_1v80.lib``, ``aisrx_ff_n40C_1v95.lib``
      - Timing views of the functional mode, one per corner
    * - ``aisrx_ss_100C_1v60.spef``, ``aisrx_tt_025C_1v80.spef``, ``aisrx_ff_n40C_1v95.spef``
-     - Parasitics of the final layout, with the maximum, nominal and minimum RC rules
+     - Parasitics of the final layout from the sign-off's extractor (``scripts/extract_rc.tcl``),
+       with the maximum, nominal and minimum RC rules and the sign-off's cut resistances
    * - ``aisrx_func.sdc``, ``aisrx_shift.sdc``
      - The block's constraints by mode, each in one file that reads nothing else, with the
        reason for every exception
@@ -512,7 +513,7 @@ resolve it. Each clock's budgets refer to the clock pin of one register, the one
 is nearest the mean at all three corners, with ``-reference_pin``. A timer then reads the routed
 tree's own latency at whichever corner it times. The copies list the mean and the reference
 register's arrival at every corner in a comment above the references, and on this layout the
-reference lies within 9 ps of the mean at every corner. They also set the clocks propagated,
+reference lies within 3 ps of the mean at every corner. They also set the clocks propagated,
 since they belong to the routed block.
 
 .. list-table::
@@ -521,17 +522,17 @@ since they belong to the routed block.
    * - Clock
      - Reference register clock pin
    * - ``core_clk``
-     - ``u_gmsk_demod.e_freq[14]$_DFF_P_/CLK``
+     - ``u_hb2.u_rail_i.out_sample[12]$_DFF_P_/CLK``
    * - ``lane_clk0``
-     - ``u_ingress.g_lane[0].u_fifo.g_word[12].word_data[2]$_DFF_P_/CLK``
+     - ``u_ingress.g_lane[0].u_fifo.g_word[19].word_data[6]$_DFF_P_/CLK``
    * - ``lane_clk1``
-     - ``u_ingress.g_lane[1].u_fifo.g_word[9].word_data[1]$_DFF_P_/CLK``
+     - ``u_ingress.g_lane[1].u_fifo.g_word[13].word_data[3]$_DFF_P_/CLK``
    * - ``lane_clk2``
-     - ``u_ingress.g_lane[2].u_fifo.g_word[19].word_data[10]$_DFF_P_/CLK``
+     - ``u_ingress.g_lane[2].u_fifo.g_word[23].word_data[7]$_DFF_P_/CLK``
    * - ``lane_clk3``
-     - ``u_ingress.g_lane[3].u_fifo.g_word[7].word_data[9]$_DFF_P_/CLK``
+     - ``u_ingress.g_lane[3].u_fifo.g_word[18].word_data[7]$_DFF_P_/CLK``
    * - ``apb_clk``
-     - ``u_apb_slave.prdata[14]$_DFFE_PP_/CLK``
+     - ``u_apb_slave.prdata[15]$_DFFE_PP_/CLK``
 
 The register names change with every layout. Read them from the copies you receive.
 
@@ -587,33 +588,33 @@ matches nothing as a warning and reads on. On this layout every copy reads clean
      - Unconstrained endpoints
    * - func
      - ss_100C_1v60
-     - -0.249
-     - 0.388
+     - 0.101
+     - 0.362
      - 6
    * - func
      - tt_025C_1v80
-     - 2.121
-     - 0.160
+     - 2.181
+     - 0.097
      - 6
    * - func
      - ff_n40C_1v95
-     - 2.958
-     - 0.079
+     - 2.889
+     - 0.039
      - 6
    * - shift
      - ss_100C_1v60
-     - 0.588
-     - 0.388
+     - 0.686
+     - 0.362
      - 0
    * - shift
      - tt_025C_1v80
-     - 2.874
-     - 0.160
+     - 2.910
+     - 0.097
      - 0
    * - shift
      - ff_n40C_1v95
-     - 3.838
-     - 0.079
+     - 3.857
+     - 0.039
      - 0
 
 The six unconstrained endpoints of the functional mode are the D pins of the reset
@@ -643,15 +644,19 @@ them is dont_touch, so no repair can load the pin beyond its 27.56 fF limit.
 What is not closed
 ------------------
 
-The block is not signed off, and the README lists the open items with their figures. For the
-hand-off, these remain open:
+The sign-off passes on this layout, slack, electrical and DRC included. The hand-off timing
+agrees with it, with +0.101 ns of setup at ss in the functional mode and +0.039 ns of hold at ff,
+the same figures as the sign-off. The slow view's minimum period for ``core_clk`` is 9.66 ns,
+within the 9.766 ns period, so a chip timer that checks it will not flag it.
 
-- The hand-off SPEF files come from the layout tool's extraction, and the sign-off extracts its
-  own. On this layout the hand-off timing gives -0.249 ns of setup at ss in the functional mode,
-  at ``scan_in`` (see Port budgets), where the release run's sign-off gives -0.2245 ns on 5
-  endpoints, all from ``scan_in[4]``. The hand-off timing also reads -0.09 ns at
-  ``m_axis_tready`` at ss, which is not among the sign-off's failing endpoints.
-- The slow view's minimum period for ``core_clk`` is 9.91 ns against the 9.766 ns period. A chip
-  timer that checks the view's minimum period will flag it.
+One of the project's own checks still fails, so the block is not wholly signed off. The README
+lists it with its figures:
+
+- The clock report gives ``core_clk`` at ss 5.464 ns of insertion and 0.750 ns of skew against
+  the targets of 4.5 and 0.6 ns. The tree meets both at tt (3.105 and 0.455 ns) and at ff (2.060
+  and 0.277 ns).
+
+For the hand-off, this remains open:
+
 - There is no timing view of the scan shift mode yet. The shift SDC copy is read and timed on the
   netlist only.

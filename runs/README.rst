@@ -157,3 +157,43 @@ run are in this folder.
      - 0 (router)
      - 93,176 cells, 54.0% placed
      - closure-frozen.rst, signoff-release.rst
+   * - r11a: chains from their ports, SRAM output buffers, ECO on the maximum-RC rules
+     - none (scripts before 42a4a86)
+     - GDS
+     - -0.158 (sign-off, slack and electrical only)
+     - -0.70
+     - +0.098 (sign-off)
+     - not recorded
+     - 0 (router)
+     - 93,176 cells
+     - correlation.rst
+   * - r11b: fitted wire RC at every step, ECO on the sign-off's extractor
+     - none (scripts of e688067 without the ECO's sizing)
+     - GDS
+     - -0.1649 (sign-off, slack and electrical only)
+     - -0.32
+     - +0.060 (sign-off)
+     - 354 tracks after repair
+     - 0 (router)
+     - 93,176 cells, 54.4% placed
+     - correlation.rst
+   * - r11c: ECO sizing of slow stages, on r11b's route
+     - d648aee
+     - sign-off
+     - +0.101 (sign-off)
+     - 0
+     - +0.060 (sign-off)
+     - as r11b
+     - 0 (router), 2 ct.1_b markers (sign-off)
+     - 93,176 cells, 54.4% placed
+     - signoff-release-1.1.rst
+   * - r11d: mcon blockages at the set flip-flops (release 1.1 layout)
+     - 095e0f1
+     - sign-off
+     - +0.101 (sign-off)
+     - 0
+     - +0.039 (ff, sign-off)
+     - as r11b
+     - 0 (router), DRC and LVS pass
+     - 93,176 cells, 54.4% placed
+     - signoff-release-1.1.rst

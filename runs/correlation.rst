@@ -106,4 +106,12 @@ Three parts of the flow still read other figures than the sign-off, and each is 
 * The tree step's own estimate of ``core_clk`` (midway between early and late, without the
   derate) read 4.49 to 4.70 ns on r11b, about 0.4 to 0.7 ns under the routed late arrivals.
 
+* The repairs at placement and global route still fix slew to 30% under the limit
+  (``SLEW_MARGIN``). The fitted capacitance is within 18% of the extraction for nine nets in ten
+  (``runs/layer-rc.rst``), and a route round an SRAM row adds more than that. On the release 1.1
+  layout the routed design still had 81 pins over 1.0 ns before the ECO, the worst at 3.32 ns on
+  nets that the router took round the rows, and the ECO's slew pass repaired every one. A larger
+  margin would not reach these nets, because the global route's estimate does not see their
+  detours; we left it at 30%.
+
 The table of the final layout is in ``runs/signoff-release-1.1.rst``.
