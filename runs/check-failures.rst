@@ -71,6 +71,15 @@ Every check failed on its bad input and passed on the good one.
      - every item ``pass``, exit 0
      - ``FAIL: keep-out: 1 cells or rows inside, such as {u_core_rst.meta_n$_DFF_P_}``,
        exit 1
+   * - floorplan and scan check, chain ends (added for release 1.1)
+     - placed DEF with the head of chain 4 moved to (2500, 300) um
+     - every item ``pass``, heads and tails 19 to 435 um from their ports (APB chain 1,633 um)
+     - ``FAIL: scan: chain 4 head 2924 um from scan_in, tail 119 um from scan_out (reach 1800
+       um)``, exit 1
+   * - flow-against-sign-off table (``scripts/correlation.py``, added for release 1.1)
+     - a flow SPEF that does not exist
+     - ``42 of 42 within 3% or 30 ps``
+     - ``correlation: no file .../missing.spef``, exit 1
    * - Gray-bus report (``scripts/gray_bus.tcl``), func at ff
      - SPEF with the net into ``u_ingress.g_lane[0].u_fifo.u_rd_sync.meta[0]`` at 300 times its
        resistance and capacitance
