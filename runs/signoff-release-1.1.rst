@@ -6,6 +6,8 @@ Release 1.1 run
 passed and five not applicable (``signoff-release-1.1.txt``, figures in ``signoff.csv``).
 ``make -j4 checks``, ``make handoff`` and ``scripts/correlation.py`` used the same layout, whose
 final DEF has the SHA-256 ``25a800c3e510604fe4775299f5dbd311d98961bd3f0d9d310e407b8aceabea3f``.
+``.ci/run`` on a clean clone of commit 1d8080c, with an empty HOME, passed in 44 min 21 s and
+built a final DEF with the same SHA-256, so the layout repeats exactly from the committed files.
 
 .. code-block:: text
 
