@@ -6,3 +6,8 @@
 # copy drives a small local tree. Without copies the large gates (filter-bank MAC, FFT kernel,
 # halfbands) put up to 2.3 ns of tree behind the gate, and all of core_clk was balanced to that.
 export LAYOUT_CTS_OPTIONS := -max_skew 0.3 -max_slew 0.18 -clone_clock_gates
+
+# Bounds on the core_clk distribution's routes (tools/clock_routing.tcl), before global routing
+# and before detailed routing
+export CLOCK_ROUTING_TCL := $(abspath tools/clock_routing.tcl)
+export PRE_DETAIL_ROUTE_TCL := $(abspath tools/clock_routing.tcl)
