@@ -1,20 +1,18 @@
-# Clock gate copies by region, before the clock trees are built
+# core_clk gate copies by leaf cluster, before the clock trees are built
 #
-# A gate whose registers lie in two logic channels (or a channel and the front end) puts a net
-# of its own tree across an SRAM row. The router takes it round the row through a column gap,
-# which the tree builder's estimates do not see: one such net in channel A reached 0.65 pF and
-# 0.97 ns of slew. Each region's registers get a copy of the gate at their centre, on the
-# gate's clock, enable and test enable.
-
-proc sink_point {iterm} {
-    global dbu
-    set box [[$iterm getInst] getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
+# A gate whose registers lie in two channels puts a net of its own tree across an SRAM row, which
+# the router takes round through a column gap that the tree builder's estimates do not see: one
+# such net in channel A reached 0.65 pF and 0.97 ns of slew. A large gate also put up to 2.3 ns
+# of tree behind it, and the builder balanced all of core_clk to that. Each cluster of a gate's
+# registers in one tap area therefore gets its own copy of the gate at its centre, on the gate's
+# enable and test enable and the area's tap, so no gate's tree crosses a row or needs more than
+# a level or two. Every copy is an sdlclkp_4. Sourced by clock_taps.tcl, which gives the loads,
+# tap_area, leaf_clusters, cluster_point and tap_net.
 
 set split_gates 0
 set copies 0
-foreach gate [$block getInsts] {
+foreach clock_pin $loads {
+    set gate [$clock_pin getInst]
     if {![string match *__sdlclkp_* [[$gate getMaster] getName]]} {
         continue
     }
@@ -25,39 +23,39 @@ foreach gate [$block getInsts] {
     set groups [dict create]
     foreach iterm [$gated_net getITerms] {
         if {![$iterm isOutputSignal]} {
-            dict lappend groups [outline::region $plan {*}[sink_point $iterm]] $iterm
+            dict lappend groups [tap_area {*}[pin_point $iterm]] $iterm
         }
     }
-    if {[dict size $groups] < 2} {
-        continue
-    }
-    incr split_gates
 
-    # The gate keeps its largest group
-    set sizes [lmap region [dict keys $groups] { list [llength [dict get $groups $region]] $region }]
-    set regions [lmap pair [lsort -integer -decreasing -index 0 $sizes] { lindex $pair 1 }]
-    set master [$gate getMaster]
-    set base [string map {. _ [ _ ] _ \\ ""} [$gate getName]]
-    foreach region $regions {
-        set group [dict get $groups $region]
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach iterm $group {
-            lassign [sink_point $iterm] x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
+    # The gate keeps its largest cluster
+    set clusters {}
+    dict for {area group} $groups {
+        foreach cluster [leaf_clusters $group] {
+            lappend clusters [list [llength $cluster] $area $cluster]
         }
-        set x [expr {round($sum_x / [llength $group] * $dbu) - [$master getWidth] / 2}]
-        set y [expr {round($sum_y / [llength $group] * $dbu) - [$master getHeight] / 2}]
-        if {$region eq [lindex $regions 0]} {
+    }
+    set clusters [lsort -integer -decreasing -index 0 $clusters]
+    $gate swapMaster $gate_master
+    set master $gate_master
+    set base [string map {. _ [ _ ] _ \\ ""} [$gate getName]]
+    set index 0
+    foreach entry $clusters {
+        lassign $entry count area group
+        lassign [cluster_point $group [dict get $tap_point $area]] x y
+        set x [expr {round($x * $dbu) - [$master getWidth] / 2}]
+        set y [expr {round($y * $dbu) - [$master getHeight] / 2}]
+        if {$index == 0} {
             $gate setLocation $x $y
+            $clock_pin connect [dict get $tap_net $area]
+            incr index
             continue
         }
-        set copy [odb::dbInst_create $block $master ${base}_$region]
-        foreach pin {CLK GATE SCE} {
+        set copy [odb::dbInst_create $block $master ${base}_${area}_$index]
+        foreach pin {GATE SCE} {
             [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
         }
-        set net [odb::dbNet_create $block ${base}_${region}_net]
+        [$copy findITerm CLK] connect [dict get $tap_net $area]
+        set net [odb::dbNet_create $block ${base}_${area}_${index}_net]
         $net setSigType CLOCK
         [$copy findITerm GCLK] connect $net
         foreach iterm $group {
@@ -67,6 +65,10 @@ foreach gate [$block getInsts] {
         $copy setLocation $x $y
         $copy setPlacementStatus PLACED
         incr copies
+        incr index
+    }
+    if {[llength $clusters] > 1} {
+        incr split_gates
     }
 }
-utl::info FLW 907 "clock gates: $split_gates span two regions or more, $copies copies"
+utl::info FLW 907 "core_clk gates: $split_gates in more than one leaf cluster, $copies copies"

@@ -145,7 +145,7 @@ define layout_stage
 endef
 
 # Clock tree: trunk, trees, port budgets against the tree, setup and hold repair
-CTS_INPUTS = $(STAMPS)/place.done flow/config.mk flow/outline.tcl flow/clock_tree.tcl flow/clock_gates.tcl \
+CTS_INPUTS = $(STAMPS)/place.done flow/config.mk flow/outline.tcl flow/clock_tree.tcl flow/clock_taps.tcl flow/clock_gates.tcl \
     flow/cts_repair.tcl flow/report_clocks.tcl flow/detail_place.tcl $(wildcard constraints/*.sdc) tools/tools.mk tools/layout.mk
 
 $(STAMPS)/cts.key: FORCE $(STAMPS)/place.done
@@ -161,7 +161,7 @@ cts: $(STAMPS)/cts.done
 
 # Global route, its repair and the antenna repair. Detailed routing starts only from a global
 # route without overflow, which the router refuses otherwise.
-GRT_INPUTS = $(STAMPS)/cts.done flow/config.mk flow/global_route.tcl flow/antennas.tcl flow/mcon_keepout.tcl tools/tools.mk tools/layout.mk
+GRT_INPUTS = $(STAMPS)/cts.done flow/config.mk flow/global_route.tcl flow/antennas.tcl flow/mcon_keepout.tcl tools/clock_routing.tcl tools/tools.mk tools/layout.mk
 
 $(STAMPS)/grt.key: FORCE $(STAMPS)/cts.done
 	$(call content_key,$@,$(GRT_INPUTS),)
@@ -173,7 +173,7 @@ $(STAMPS)/grt.done: $(STAMPS)/grt.key
 grt: $(STAMPS)/grt.done
 
 # Detailed route on met1 to met4, antenna repair after it, filler cells
-ROUTE_INPUTS = $(STAMPS)/grt.done flow/config.mk tools/tools.mk tools/layout.mk
+ROUTE_INPUTS = $(STAMPS)/grt.done flow/config.mk tools/clock_routing.tcl tools/tools.mk tools/layout.mk
 
 $(STAMPS)/route.key: FORCE $(STAMPS)/grt.done
 	$(call content_key,$@,$(ROUTE_INPUTS),)

@@ -17,3 +17,6 @@ set ::env(SETUP_SLACK_MARGIN) $::env(REPAIR_SETUP_MARGIN)
 # run it ended with no violation.
 set ::env(GLOBAL_ROUTE_ARGS) "$::env(GLOBAL_ROUTE_ARGS) -allow_congestion"
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Clock distribution hops on the clock layers and near their span
+source $::env(CLOCK_ROUTING_TCL)
