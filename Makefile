@@ -2,6 +2,8 @@
 #
 # make test       what CI runs: model and unit tests, the bench, sign-off of the sources,
 #                 the flow through routing with its checks, and equivalence
+# make -j2 test   the same in two lanes: the layout chain on the flow's 8 threads, and the other
+#                 checks one at a time beside it on up to 4
 # make signoff    every stage from a clean checkout, then the whole sign-off
 
 SHELL := /bin/bash
@@ -21,6 +23,10 @@ include flow/handoff.mk
 include tb/bench.mk
 include scripts/checks.mk
 
+# The flow's targets on one command line carry no order between them, so under make -j its make
+# must still run them one at a time
+ORFS += -j1
+
 .PHONY: test lint model-test unit signoff-sources early check-floorplan layout-checks signoff
 
 # Sources
@@ -30,8 +36,9 @@ lint:
 model-test:
 	@set -e; for test in model/tests/test_*.py; do echo "== $$test"; $(PYTHON) $$test; done
 
+# One unit test after another, each make on its own without the job slots of make -j
 unit:
-	@set -e; for dir in tests/unit/*/; do echo "== $$dir"; mkdir -p $(BUILD)/unit/$$(basename $$dir); $(MAKE) -C $$dir; done
+	@set -e; for dir in tests/unit/*/; do echo "== $$dir"; mkdir -p $(BUILD)/unit/$$(basename $$dir); $(MAKE) -j1 -C $$dir; done
 
 # Sign-off of the sources: lock, design, bench, coverage and mutants
 signoff-sources:
@@ -47,12 +54,28 @@ check-floorplan: place
 # The routed layout against the constraints: unconstrained endpoints, unmatched constraints,
 # illegal macros, open supplies, unrouted nets, router DRC and slack, with the pending list, and
 # the final netlist against the synthesized one
-layout-checks: layout
+layout-checks: finish
 	signoff run signoff/aisrx.toml --only constrained,exceptions,macros,grid,routing,slack,equiv --out $(BUILD)/signoff-layout
 
 # Equivalence runs as a chain: the synthesized netlist against the RTL, then the final netlist
 # against the synthesized one. Each proof fails the run unless it decides equal within its budget.
-test: model-test unit bench signoff-sources early check-floorplan layout-checks equiv-synth equiv-final
+test: layout-checks layout equiv-final model-test unit early check-floorplan signoff-sources bench equiv-synth
+
+# Lanes of make -j2 test. The layout chain comes first in the list, so it starts at once. The other
+# checks follow each other, with the builds behind them, so that each lane holds one job slot.
+# The sign-off of the sources runs many simulations at once, so it comes during the ECO, which
+# leaves most cores idle, ahead of the routed layout's own sign-off run. The order holds only with
+# test as a goal, so that make bench alone does not wait for the unit tests.
+ifneq ($(filter test,$(or $(MAKECMDGOALS),test)),)
+unit: | model-test
+early: | unit
+check-floorplan: | early
+signoff-sources: | check-floorplan
+bench-build: | signoff-sources
+$(EQUIV_DIR)/synth/aisrx.v $(EQUIV_DIR)/in/ref.v: | bench
+equiv-synth: | synth
+equiv-final: | finish equiv-synth
+endif
 
 # Whole sign-off, then the project's own checks of what the sign-off does not measure
 signoff: layout
