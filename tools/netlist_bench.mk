@@ -1,7 +1,8 @@
 # Four-state simulator for the testbench on the routed netlist, for tb/bench.mk
 
 NETLIST_BENCH_EXE ?= poppy
-NETLIST_BENCH_FLAGS := sim --no-assert --timescale 1ns/1ps --threads 4 --top aisrx_tb
+NETLIST_BENCH_THREADS ?= 4
+NETLIST_BENCH_FLAGS = sim --no-assert --timescale 1ns/1ps --threads $(NETLIST_BENCH_THREADS) --top aisrx_tb
 
 # Functional cell models, one unit of delay in each flip-flop and none in the clock tree cells
 # $(call netlist_bench_unit,CELL_FILES,FILES,SEED,PLUSARGS)
