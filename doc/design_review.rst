@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by readers who took only the requirements and the plan
 and worked concrete cases through it. A second reading of the plan added the cases S1 to S4.
 Each row gives the failing case, its severity, the fix now in the design (or the reason for none)
-and the test or run that covers it.
+and the test or run that covers it. Row L1 is a finding of the layout runs, not of the plan.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +137,16 @@ and the test or run that covers it.
      - Each slot keeps its own length, slot number and phase registers, loaded at completion and
        held until the slot is freed.
      - Message store unit test and bench run with a second start flag under back-pressure.
+   * - L1
+     - serious
+     - The routed ``core_clk`` tree departs from the tree step's estimate. In release 1.1 a tree
+       net that crossed an SRAM row was estimated through the nearest column gap and routed
+       through one 720 um farther away, which added 0.29 ns to 1,049 sinks. The tree read 4.713
+       to 5.464 ns at ss against the limits of 4.5 ns insertion and 0.6 ns skew.
+     - A distribution built by construction to 36 taps, whose hops cross the rows at column gaps
+       that the script chooses and that the router is held to (met3 and met4, span plus a tenth).
+       Gate copies of up to 20 registers within one tap area, so no tree net below a tap crosses
+       a row. The tree builder balances the levels below all taps from the clock pin.
+     - Clock report of every mode and corner in ``make checks`` on the release 1.2 layout
+       (run r12b, ``runs/clock-tree-third.rst``); the net-by-net comparison in
+       ``runs/clock-tree-estimate.rst``.

@@ -197,3 +197,43 @@ run are in this folder.
      - 0 (router), DRC and LVS pass
      - 93,176 cells, 54.4% placed
      - signoff-release-1.1.rst
+   * - a64: release tree with gates split at 64 registers (tree trial, 4 threads)
+     - 4efba7d with a variant of ``flow/clock_gates.tcl``
+     - detailed route, no ECO
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not read
+     - release placement
+     - clock-tree-third.rst
+   * - c3 and c5: taps by construction, builder below them (tree trials, 4 threads)
+     - 4efba7d with the variant files of e04535d
+     - detailed route, no ECO
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not read
+     - release placement
+     - clock-tree-third.rst
+   * - r12a: tap distribution, routes unbounded
+     - e04535d without 69427a5's bounds
+     - ECO
+     - -0.076 (ECO, sign-off extraction)
+     - -0.076
+     - +0.120 (ff, ECO)
+     - not read
+     - 0 (router)
+     - 93,176 cells, 54.4% placed
+     - clock-tree-third.rst
+   * - r12b: tap distribution with route bounds (release 1.2 layout)
+     - e04535d
+     - sign-off
+     - +0.133 (sign-off)
+     - 0
+     - +0.096 (ff, sign-off)
+     - total congestion 8,034 after the repair's reroute, detailed route clean
+     - 0 (router), DRC and LVS pass
+     - 93,176 cells, 54.4% placed, 1.318 mm2 of cells
+     - signoff-release-1.2.rst
