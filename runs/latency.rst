@@ -189,6 +189,265 @@ at ff.
      - 4: 1, 5: 36
      - 4: 4, 5: 33
 
+Release 1.1 netlist, every run
+------------------------------
+
+The netlist runs now come from one make target, so the same runs can be repeated on any netlist.
+``make bench-netlist-all`` runs the latency run (seeds 4 and 5 of the bench list, 42 reset
+rounds) in unit delay and with the routed delays at ss and ff, and all ten runs of the bench list
+in the zero-delay Verilator build, each with its own plusargs. It then prints one table of the 16
+runs and exits non-zero when any run fails or has left no log. We ran it on the release 1.1
+netlist and layout, the ``6_final.v`` (MD5 ``d002fdb3fc6bf25ad234514c0a2c93a1``) and
+``6_final.def`` of the layout of commit 095e0f1. The SPEF are the hand-off's
+(``aisrx_ss_100C_1v60.spef`` and ``aisrx_ff_n40C_1v95.spef`` from the sign-off's extractor),
+linked as ``ss.spef`` and ``ff.spef`` into ``build/h_net/spef_rel11``:
+
+.. code-block:: sh
+
+   make -j2 bench-netlist-all BUILD=build/h_net BENCH_NETLIST=build/rel11/6_final.v \
+       BENCH_DEF=build/rel11/6_final.def BENCH_SPEF_DIR=build/h_net/spef_rel11 \
+       NETLIST_BENCH_THREADS=1
+
+An earlier run read the SPEF that the checks had extracted from the same DEF
+(``build/checks/parasitics``). Both gave byte-identical SDF files and the same histograms and
+timing checks.
+
+Every run passed. Each Verilator run starts from random register values with the run's own seed
+(1 where the run has none).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Seed
+     - Alignments
+     - Latency histogram (edges: count)
+     - Run time
+   * - unit delay, ``test=latency``
+     - 4, 5
+     - 37 each
+     - 5: 35, 6: 2 in each
+     - 7, 7 s
+   * - routed delays at ss, ``test=latency``
+     - 4
+     - 37
+     - 4: 10, 5: 27
+     - 185 s
+   * - routed delays at ss, ``test=latency``
+     - 5
+     - 37
+     - 4: 8, 5: 29
+     - 195 s
+   * - routed delays at ff, ``test=latency``
+     - 4
+     - 37
+     - 4: 1, 5: 36
+     - 154 s
+   * - routed delays at ff, ``test=latency``
+     - 5
+     - 37
+     - 4: 3, 5: 34
+     - 153 s
+   * - zero delay, ``test=workload``
+     - 1
+     - 2
+     - 5: 2
+     - 107 s
+   * - zero delay, ``test=ingress``
+     - 1, 2, 3
+     - 35 each
+     - 5: 35 each
+     - 25, 23, 24 s
+   * - zero delay, ``test=latency``
+     - 4, 5
+     - 37 each
+     - 5: 37 each
+     - 44, 44 s
+   * - zero delay, ``test=correction``, ``test=inject``
+     - 1
+     - 1 each
+     - 5: 1 each
+     - 18, 57 s
+   * - zero delay, ``test=resets``
+     - 1
+     - 14
+     - 5: 14
+     - 38 s
+   * - zero delay, ``test=errors``
+     - 1
+     - 2
+     - 5: 2
+     - 14 s
+
+The zero-delay build gives the RTL's figures in every run: all 199 alignments took 5 edges, each
+run measured as many alignments as its RTL run, and the workload run gave ``frame_cycles`` 2048.
+The workload, correction, inject and errors runs had not been run on the netlist in Verilator
+before. The unit-delay and routed-delay runs stay within 5 to 6 and 4 to 5 edges, for the
+reasons given above, so the release 1.1 netlist gives ``ingress_latency_max_cycles`` 6 at most
+and a spread of one edge in every run.
+
+After the first microsecond the timing checks of the SDF runs found:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Synchronizer first stages (seed 4, seed 5)
+     - Elsewhere (seed 4, seed 5)
+   * - ss
+     - 5,759, 6,024
+     - 18, 13: setup at ``u_ilv_corr.look_slope[0]``, ``u_ilv_corr.skew_error[3][10]`` and
+       ``u_msg_buf.sram_wdata[17]``
+   * - ff
+     - 1,028, 1,068
+     - none
+
+We ran seed 4 at ss again with ``core_rst_n`` printed, and it gave the same timing report. Each of
+its 18 misses fell 21.7 to 28.8 ns after ``core_rst_n`` fell, in 9 of the 12 core resets of the
+run. These registers have no reset of their own, so these are the clears of the core reset
+in mid-cycle described above and not a path from a clock edge. Seed 5 was not probed.
+
+Times
+~~~~~
+
+Each simulation ran on one thread, at most two at a time, and the Verilator build on four.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - Verilator build of the netlist (made before the run)
+     - 649 s
+   * - SDF at ss and at ff, side by side
+     - 42 s, 41 s
+   * - unit-delay runs (2)
+     - 14 s
+   * - routed-delay runs at ss (2)
+     - 380 s
+   * - routed-delay runs at ff (2)
+     - 307 s
+   * - zero-delay runs (10)
+     - 394 s
+   * - ``bench-netlist-all`` with the SDF, without the Verilator build
+     - 745 s
+
+The target rebuilds the Verilator model and the SDF only when the content of their inputs
+changes, so a netlist or layout given by another path is never run on a stale build. The SDF
+rule fails when the timer warns about SPEF nets or pins that the DEF lacks. It did so on the
+release DEF with the SPEF of a later layout (``sdf ss: 5000 warnings on the parasitics, which do
+not match build/rel11/6_final.def``).
+
+Faulty netlist
+~~~~~~~~~~~~~~
+
+``make bench-netlist-fault`` makes a copy of the netlist with two nets swapped at every pin
+(``scripts/netlist_fault.py``) and runs the latency run on it, in unit delay or, with
+``FAULT_SIM=verilator``, in a zero-delay build of its own. It passes only when every run ends in
+``BENCH FAIL``, so a faulty copy that passes, or a run that stops without a verdict, fails the
+target. The default swaps ``lane2_data[3]`` and ``lane2_data[4]`` at the block's pins, as a wrong
+bit order in the lane wiring would. On the release 1.1 netlist every run caught it, in the
+ingress capture that follows an APB reset round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Simulation
+     - Seed
+     - Errors
+     - First error
+     - Time
+   * - unit delay
+     - 4
+     - 2
+     - ``apb_rst_n, round 0: vector 132 reads 0x02110210 0x0213020a, expected 0x02110210
+       0x02130212 (word 132)``, then ``128 of 256 captured vectors differ``
+     - 10 s
+   * - unit delay
+     - 5
+     - 6
+     - the same in rounds 1, 24 and 36
+     - 9 s
+   * - zero delay
+     - 4
+     - 2
+     - ``apb_rst_n, round 0: vector 130 reads 0x02090208 0x020b0212, expected 0x02090208
+       0x020b020a (word 130)``, then ``128 of 256 captured vectors differ``
+     - 44 s
+   * - zero delay
+     - 5
+     - 4
+     - the same in rounds 1 and 24
+     - 42 s
+
+The zero-delay build of the faulty copy took 604 s. The latency did not move (5: 35, 6: 2 in
+unit delay and 5: 37 in zero delay, in each seed), because the fault leaves the flags alone. The
+same target with both names set to ``lane2_data[3]``, which leaves the netlist as it is, failed
+with ``fault, seed 4: not caught``.
+
+``bench-netlist-all`` on the faulty copy failed all 16 runs and exited non-zero. Each of the ten
+zero-delay runs caught the swap in its own capture or model checks, the workload run for
+instance with ``workload, tap 0: vector 1030 reads 0x03b3fdb2 0x011bfcce, expected 0x03b3fdb2
+0x011bfcd6``. Its SDF runs read the SPEF of a later layout, which the SDF rule did not yet
+reject, so only its unit and zero-delay runs count.
+
+A copy of the RTL with one more synchronizer stage on every lane's write pointer passed the
+four-state latency run with 6 edges in all 37 alignments (seeds 4 and 5). The bench bounds the
+latency at 8 edges and its spread at one, so it does not catch a change of one edge.
+
+Release 1.2 netlist
+-------------------
+
+The README's latency figures come from this run, on the final netlist of the release 1.2
+layout (run r12b of commit e04535d, ``6_final.v`` MD5 ``dbe1e173b5c2d2c4e6a103664fc22161``, final
+DEF SHA-256 ``b09d3d58...``), with the SPEF that ``make checks`` extracted from that DEF:
+
+.. code-block:: sh
+
+   make -j2 bench-netlist-all BUILD=build/net12 BENCH_NETLIST=build/rel12/6_final.v \
+       BENCH_DEF=build/rel12/6_final.def BENCH_SPEF_DIR=build/rel12/spef NETLIST_BENCH_THREADS=1
+
+All 16 runs passed in 31 min 14 s, the Verilator build (1,098 s on four threads) included.
+
+.. code-block:: text
+
+   Run                   Seed  Alignments  Latency histogram (edges: count)  Time   Result
+   unit latency          4     37          5: 35, 6: 2                       10 s   PASS
+   unit latency          5     37          5: 35, 6: 2                       10 s   PASS
+   sdf_ss latency        4     37          4: 1, 5: 36                       210 s  PASS
+   sdf_ss latency        5     37          4: 1, 5: 36                       168 s  PASS
+   sdf_ff latency        4     37          5: 37                             175 s  PASS
+   sdf_ff latency        5     37          4: 1, 5: 36                       151 s  PASS
+   verilator workload    1     2           5: 2                              204 s  PASS
+   verilator ingress     1     35          5: 35                             44 s   PASS
+   verilator ingress     2     35          5: 35                             43 s   PASS
+   verilator ingress     3     35          5: 35                             46 s   PASS
+   verilator latency     4     37          5: 37                             87 s   PASS
+   verilator latency     5     37          5: 37                             79 s   PASS
+   verilator correction  1     1           5: 1                              31 s   PASS
+   verilator inject      1     1           5: 1                              99 s   PASS
+   verilator resets      1     14          5: 14                             72 s   PASS
+   verilator errors      1     2           5: 2                              24 s   PASS
+   16 passed, 0 failed
+
+So the handed-over netlist gives ``ingress_latency_max_cycles`` 6 at most (unit delay) against
+the limit of 8, and every run stays within a spread of one edge. With the routed delays the
+histogram moved towards 5 edges against release 1.1 (4: 1 instead of 4: 8 to 10 at ss), since
+the core clock tree is now about 1.1 ns shorter at ss.
+
+The timing checks after the first microsecond found, at ss, 5,810 and 4,759 misses at
+synchronizer first stages (seeds 4 and 5) and 13 and 7 elsewhere, all setup misses at
+``u_ilv_corr.look_slope[0][14]``, ``u_ilv_corr.skew_error[3][10]`` and
+``u_msg_buf.sram_wdata[4]``. These are registers without a reset, the same kind as the release
+1.1 misses that were traced to the clear of the core reset in mid-cycle. On this netlist they
+were not traced to their resets. At ff: 1,019 and 1,043 at first stages and none elsewhere.
+
+``make bench-netlist-fault BUILD=build/net12 BENCH_NETLIST=build/rel12/6_final.v`` swapped
+``lane2_data[3]`` and ``lane2_data[4]`` in a copy of this netlist, and the bench caught it in
+both unit-delay runs (``fault: caught in 2 of 2 runs``, seed 4 with ``apb_rst_n, round 0: vector
+132 reads 0x02110210 0x0213020a, expected 0x02110210 0x02130212 (word 132)``). The zero-delay
+fault run was made on the release 1.1 netlist only.
+
 Open items
 ----------
 
@@ -197,14 +456,15 @@ Open items
   not in the design. The kit's flip-flop primitives update with blocking assignments in the same
   pass as the bench's clocked blocks, and Verilator split the stream checker so that
   ``stream_stalled`` read ``m_axis_tvalid`` after the edge while ``stalled_data`` read
-  ``m_axis_tdata`` before it. Every error followed a packet whose first word met ``tready`` low
-  (3 of 3 in ``test=resets`` seed 1, 9 of 9 and 6 of 6 in the latency runs of seeds 4 and 5 on
-  the release netlist). The clock gates are not in the failing path, which runs on ungated
-  leaves. ``tb/models/sky130_fd_sc_hd__udp_dff.v`` now replaces the three flip-flop primitives
-  with nonblocking models in the Verilator netlist build only, and those four runs (and
-  ``test=ingress`` seed 1) then pass on the release netlist. The workload, correction, inject
-  and errors runs were not run in that build, and no faulty netlist was run through it.
+  ``m_axis_tdata`` before it. ``tb/models/sky130_fd_sc_hd__udp_dff.v`` now replaces the three
+  flip-flop primitives with nonblocking models in the Verilator netlist build only. The first
+  runs with these models used a netlist (MD5 ``910de2a...``) that predates the release 1.1
+  layout, as its files' checksums and times show, and not the release netlist as was first
+  written here. All ten runs have since passed on the release 1.1 and 1.2 netlists (above).
 * The SDF runs release the core reset at a fixed point of the cycle, and the tt corner was not
-  run.
+  run. The faulty netlist was not run with routed delays, and each Verilator run used one seed
+  for its random register values.
+* The latency check allows 8 edges with a spread of one, so it does not catch one extra
+  synchronizer stage (tried on a copy of the RTL).
 * The SDF from the timer gives the clear arc of each reset flip-flop an empty rise and a zero
   fall, so a reset assertion clears these registers with no cell delay in the SDF runs.

@@ -34,8 +34,9 @@ and ff in both modes:
 
 The Gray-bus report passes at ss and ff in both modes (worst bit 0.922 ns, spread 0.120 ns),
 scan shift passes through all 21 chains, the four-state reset simulation passes on the RTL and
-both netlists, and both equivalence proofs decide equal (27 s and 11 s). ``signoff/pending`` is
-empty.
+both netlists, and both equivalence proofs decide equal (27 s and 11 s). The hand-off check
+passes, and OpenSTA reads every hand-off SDC clean, with +0.133 ns of setup at ss and +0.096 ns
+of hold at ff in ``func``, as the sign-off does. ``signoff/pending`` is empty.
 
 How the layout got there
 ------------------------
