@@ -237,3 +237,13 @@ run are in this folder.
      - 0 (router), DRC and LVS pass
      - 93,176 cells, 54.4% placed, 1.318 mm2 of cells
      - signoff-release-1.2.rst
+   * - CI on a clean clone (``.ci/run``, ``make -j2 test``), 29 min 45 s
+     - d5e18dc
+     - routed layout's sign-off subset
+     - +0.133 (sign-off)
+     - 0
+     - +0.096 (ff, sign-off)
+     - as r12b
+     - 0 (router)
+     - same final DEF as r12b
+     - ci-time.rst

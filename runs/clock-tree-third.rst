@@ -109,6 +109,16 @@ SRAM row, and no gate has more than two builder levels below it.
 The lane and APB trees come from the same builder call, from their pins, and kept their
 targets in every c run (lane skew 0.155 to 0.239 ns routed in c5).
 
+Direction b as the plan states it was also built in full, side by side with the c runs: the
+same distribution with the builder given the tap nets as roots, leaf gate copies and matching
+buffers that each drive at most 0.04 pF, a balancing stage that puts up to three delay cells
+between comb and tap for every tap but the latest (sized on the fitted RC at ss), relays for
+channels A and B on the line of a column gap, and the lane and APB trees from a second builder
+call. Its best variant, routed without ECO with the same route bounds, read ``core_clk`` at
+3.854 to 4.367 ns (0.514 ns) and broke the 150 ps clock-pin slew at tt on 13 ``lane_clk2`` pins
+(0.174 ns), with 924 more cells than the release tree step. Its delay cells are balanced at ss
+only. The c tree met more at lower insertion with fewer cells, so the flow takes it.
+
 How the flow builds it
 ----------------------
 

@@ -6,6 +6,8 @@ with ``signoff run signoff/aisrx.toml -j 10 --record`` in 33 min 48 s: **SIGNOFF
 checks passed and five not applicable (``signoff-release-1.2.txt``, figures in
 ``signoff.csv``). ``make -k -j4 checks`` and ``make handoff`` used the same layout, whose final
 DEF has the SHA-256 ``b09d3d58a8a0b787d87621e38ff6490c01feeee8e0da1aa476339667acaac084``.
+``.ci/run`` on a clean clone of commit d5e18dc, with an empty HOME, passed in 29 min 45 s and
+built a final DEF with the same SHA-256, so the layout repeats exactly from the committed files.
 
 .. code-block:: text
 

@@ -1,0 +1,174 @@
+CI time
+=======
+
+CI runs ``make test`` on a clean clone: the model and unit tests, the testbench, the sign-off of
+the sources, the layout through routing with the early sign-off, the floorplan check and the
+routed layout's sign-off, and both equivalence proofs. The run on a clean clone of commit
+1d8080c passed in 44 min 21 s, with 150 min of CPU time, where the requirements aim at 30
+minutes.
+
+Where the time went
+-------------------
+
+That run ran every target after the one before it. Its log has no timestamps, so the times in the
+first column come from the modification times of the files that each target wrote in that run's
+build folder (to a few seconds), and those of the layout stages from the flow's own runtime
+lines. The second column was measured on a clean clone of 4efba7d with an empty HOME, one target
+at a time and pinned to 4 CPUs, on a machine that other runs were loading as well. The layout
+stages and the sign-off runs that read the layout were not run for this record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - CI run of 1d8080c
+     - 4efba7d here, 4 CPUs
+   * - set-up, ``model-test``
+     - 12 s
+     - 8 s
+   * - ``unit``
+     - 5 min 27 s
+     - 5 min 32 s
+   * - ``bench``
+     - 4 min 10 s
+     - 4 min 2 s
+   * - ``signoff-sources``
+     - 5 min 2 s
+     - 13 min 28 s
+   * - synthesis
+     - 36 s
+     - 41 s
+   * - floorplan, placement
+     - 49 s
+     - not run
+   * - ``early``, ``check-floorplan``
+     - 1 min 39 s
+     - not run
+   * - clock tree, global and detailed route
+     - 2 min 53 s
+     - not run
+   * - ECO
+     - 10 min 23 s
+     - not run
+   * - finish and GDS, routed picture
+     - 49 s
+     - not run
+   * - ``layout-checks``
+     - 10 min 40 s
+     - not run
+   * - ``equiv-synth``
+     - 1 min 25 s
+     - 1 min 13 s
+   * - ``equiv-final``
+     - 10 s
+     - not run
+
+The layout chain from synthesis to the routed layout's sign-off took 26 min 13 s of the 44
+minutes, and the ECO and that sign-off run took 21 minutes of it. The other targets took about 18
+minutes and never ran beside the layout. The sign-off of the sources needs about 46 min of CPU
+time (measured here), which it spread over about nine cores in the 5 minutes it took in CI.
+
+Two pieces of work were done twice. ``equiv-synth`` ran synthesis again with the same script (49
+s on 4 threads), only to write the inner stages that guide the proof, and both runs wrote the
+same netlist. The testbench is also compiled twice, once with the internal rules bound in (the
+unit test ``aisrx_rules``) and once without them (``make bench``). Each build spends about 3 min
+20 s compiling one generated C++ file of 10.7 MB on one core, so its ``-j 4`` does not help.
+
+Changes
+-------
+
+``.ci/run`` now calls ``make -j2 --output-sync=target test``, and the Makefile arranges the
+targets of ``test`` in two lanes with one job slot each. The layout lane starts at once, runs on
+the flow's 8 threads and ends with the routed layout's sign-off, the routed picture and the
+second proof. The other lane runs the model tests, the unit tests, the early sign-off and the
+floorplan check, the sign-off of the sources, the testbench and the first proof, one after
+another, on up to 4 threads each. The sign-off of the sources falls in the ECO, which leaves most
+cores idle. Make stops at the first failed target in either lane, once the job running in the
+other lane has ended, and CI fails. Each job's output is printed whole when the job ends.
+
+The second synthesis was not removed. Letting the flow's synthesis run the staged script and
+``equiv-synth`` copy its stages gave the same netlist byte for byte (SHA-256 ``9b21ee5c...``)
+from the plain script on 8 threads, from the separate staged run on 4, from the flow's synthesis
+with the stages and in the CI run of 1d8080c, and the 27 stage files equal those of the separate
+run. It was left out of this release because it changes an input of every layout stage, so the
+release layout would have had to be rebuilt for about 50 s of CI time. The testbench is still
+compiled twice.
+
+A parallel make lends its job slots to the makes that it starts. The flow's make runs with
+``-j1``, because the flow's targets on one command line carry no order between them and would
+otherwise run side by side whenever a slot is free. The make of each unit test runs with ``-j1``
+too, and prints one ``-j1 forced in submake`` warning each. ``layout-checks`` waits for the
+finished layout only, and the routed picture runs beside it.
+
+Before and after
+----------------
+
+``.ci/run`` on a clean clone of commit d5e18dc (release 1.2), with an empty HOME, passed in
+29 min 45 s (``make -j2 test: exit 0 after 1785 s``), with 149 min of CPU time, and its layout
+gave the same final DEF as the release run (SHA-256 ``b09d3d58...``). Times come from the
+files each target wrote.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane, targets
+     - CI run of 1d8080c (release 1.1)
+     - CI run of d5e18dc (release 1.2)
+   * - layout, synthesis to the routed database
+     - about 4 min 20 s
+     - 4 min 1 s
+   * - layout, ECO
+     - 10 min 23 s
+     - 14 min 47 s
+   * - layout, finish and GDS, routed picture
+     - 49 s
+     - 59 s
+   * - layout, ``layout-checks`` and ``equiv-final``
+     - 10 min 50 s
+     - 10 min 17 s, ``equiv-final`` beside it
+   * - other lane, from model tests to ``equiv-synth``
+     - about 18 min, after the layout
+     - 17 min 26 s, beside the layout
+   * - whole run
+     - 44 min 21 s
+     - 29 min 45 s
+
+The ECO of the release 1.2 layout takes as long on its own (14 min 33 s in the release run):
+its first pass reworked 57 nets over the limits and 28 slow stages, and each pass extracts the
+whole layout at two corners. With the release 1.1 ECO time the run would have ended near 25
+minutes, as projected.
+
+Tests of the lanes
+------------------
+
+The lanes ran as ``make -j2 --output-sync=target test`` on clean clones of 4efba7d with these
+changes and with the synthesis stages shared, pinned to 4 CPUs. Stand-ins that wait for the stage times above took the place of the
+layout stages, ``early``, ``check-floorplan``, ``layout-checks`` and ``equiv-final``. Synthesis and
+every other target ran for real.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - all passing
+     - exit 0 after 26 min 29 s, the other lane done at 25 min 46 s
+   * - a model test made to fail
+     - exit 2 after 1 s, before synthesis started
+   * - the same, through ``.ci/run``
+     - exit 2 after 50 s, once the running synthesis had ended
+   * - the placement stand-in made to fail
+     - exit 2 after 5 min 54 s, once the running unit tests had ended, nothing started after it
+
+In the passing run the other lane took its real times (``unit`` 5 min 52 s, the sign-off of the
+sources 12 min 57 s on 4 CPUs, ``equiv-synth`` 30 s), and its jobs never overlapped. The
+sign-off of the sources reported the same items as before (design 14, bench 18, coverage 3,
+mutants 2).
+
+Not checked
+-----------
+
+The sign-off of the sources was not timed alone with the cores it has in CI. The ECO took
+14 min 47 s in CI and 14 min 33 s alone, so the other lane slowed it by little. The testbench is
+still compiled twice, and synthesis runs twice (once for the layout, once for the proof's
+stages).
