@@ -12,7 +12,7 @@ BENCH_PERIOD := $(shell $(PYTHON) -c "import json; print(json.load(open('design.
 BENCH_RUNS = $(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))"
 BENCH_SEED ?= 1
 
-.PHONY: bench bench-build bench-poppy cases
+.PHONY: bench bench-build bench-fourstate cases
 
 # Expected vectors and stimulus for the bench
 cases:
@@ -44,7 +44,7 @@ bench: bench-build
 	test $$failed -eq 0
 
 # A failed assertion gives a nonzero exit, which fails the run too
-bench-poppy: $(BENCH_DIR)/bench.f
+bench-fourstate: $(BENCH_DIR)/bench.f
 	@$(BENCH_RUNS) > $(BENCH_DIR)/runs.txt; failed=0; \
 	while read -r args; do \
 	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
