@@ -7,7 +7,11 @@ checks passed and five not applicable (``signoff-release-1.2.txt``, figures in
 ``signoff.csv``). ``make -k -j4 checks`` and ``make handoff`` used the same layout, whose final
 DEF has the SHA-256 ``b09d3d58a8a0b787d87621e38ff6490c01feeee8e0da1aa476339667acaac084``.
 ``.ci/run`` on a clean clone of commit d5e18dc, with an empty HOME, passed in 29 min 45 s and
-built a final DEF with the same SHA-256, so the layout repeats exactly from the committed files.
+built a final DEF with the same SHA-256, so the layout repeats exactly from the committed files. In
+that clean clone, then brought to commit 0a706e1 (records only since d5e18dc), ``make signoff``
+reused the CI's layout, ran the whole sign-off and ``make -k -j4 checks``, and exited 0 in 35 min
+52 s: **SIGNOFF PASS**, 29 checks passed (the lock is not applicable there, since the clone has
+no locked limits beside it), and every project check passed.
 
 .. code-block:: text
 
