@@ -150,3 +150,59 @@ and the test or run that covers it. Row L1 is a finding of the layout runs, not 
      - Clock report of every mode and corner in ``make checks`` on the release 1.2 layout
        (run r12b, ``runs/clock-tree-third.rst``); the net-by-net comparison in
        ``runs/clock-tree-estimate.rst``.
+
+Capture cancel
+--------------
+
+The capture cancel of release 1.3 (COMMAND bit 4) had the same kind of reading. The reader took
+the requirements, the change request, the changed interface specification and then the RTL
+patch, worked the meeting cases through them cycle by cycle with small simulations of its own,
+and found no fault in the cancel logic. It found the four faults below in the specification, the
+unit documents and the tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - medium
+     - The specification said that CAPTURE_ACTIVE at 1 after a cancel means the packet is on the
+       stream and will complete. A cancel write cut off by an APB reset in its setup phase is
+       never performed, STATUS then reads CAPTURE_ACTIVE 1, and on a tap that delivers nothing
+       the firmware waits for ever.
+     - The interface specification gives the outcome from CAPTURE_ACTIVE and STREAM_IDLE
+       together. Both at 1 means the capture is still filling, so no cancel was performed and the
+       cancel is written again.
+     - Bench run ``test=cancel``: APB reset around the cancel write, STATUS after it, the cancel
+       repeated.
+   * - C2
+     - low
+     - The outcomes were given only by the pulse cycle, which is inside the block, so a bench
+       that sees only the ports could not tell which outcome a cancel near the packet's start
+       must have. Two rows also named an RX_EN write and a CAPTURE write loosely.
+     - The specification gives the window at the ports (pulse cycle at least three core cycles
+       after the access phase begins and before ``apb_pready``) and the rule that the stream and
+       CAPTURE_ACTIVE agree inside it. The rows name a CTRL write setting RX_EN and the tap rule.
+     - Bench run ``test=cancel``: cancels swept across the packet's start, each outcome checked
+       against the window.
+   * - C3
+     - medium
+     - No test could fail on a broken cancel. With cap_cancel taken from bit 3 in the register
+       file and the store's cancel tied off, both unit tests still passed, and the unit
+       documents left the new pulse out of their port and coverage lists.
+     - Unit tests of the register file and the store count and sweep the cancel, and the unit
+       documents list it.
+     - ``make unit`` on the patched copy; each new check seen failing on a planted fault.
+   * - C4
+     - low
+     - The store's document gave the wrong reason for a capture packet leaving without a gap,
+       and the cancel rule depends on that property with no margin. With a queue depth of 4 the
+       stream has gaps and a cancel cuts packets.
+     - The document states the loop that five queue entries cover exactly. The RTL keeps the
+       tvalid rule, and the tests check the gap-free packet.
+     - Gap check in the store's unit test and in the bench, seen failing with a depth of 4.

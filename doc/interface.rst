@@ -362,13 +362,16 @@ saturate at their maximum value.
      - 0x0
      - [0] CAPTURE_START. [1] FAULT_CLEAR clears INGRESS_FAULT. [2] COUNTER_CLEAR clears
        MSG_COUNT, CRC_ERROR_COUNT, DROP_COUNT, ABORT_COUNT, ALIGN_COUNT and TIMEOUT_COUNT.
-       [3] FRAME_CLEAR clears FRAME_COUNT and FRAME_INTERVAL_MAX
+       [3] FRAME_CLEAR clears FRAME_COUNT and FRAME_INTERVAL_MAX. [4] CAPTURE_CANCEL ends a
+       capture whose packet has not been offered on the stream (from release 1.3, see Capture
+       cancel)
    * - 0x000C
      - STATUS
      - RO
      - \-
      - [0] ALIGNED. [1] CAPTURE_ACTIVE from an accepted CAPTURE_START until the last word of
-       the capture packet is transferred. [2] CAPTURE_READY the CAPTURE_START conditions hold.
+       the capture packet is transferred or a CAPTURE_CANCEL takes effect. [2] CAPTURE_READY the
+       CAPTURE_START conditions hold.
        [3] STREAM_IDLE no packet queued, being read or in the stream master. Bits 2 and 3 show
        the conditions of the previous core cycle
    * - 0x0010
@@ -693,6 +696,109 @@ for taps 3 to 5 and frames for tap 6. The phase is CAPTURE[5:4].
 In each pair of words the low half holds the older sample. For tap 6 the sample number is the
 frame index, and the words start at channel 0.
 
+Capture cancel
+--------------
+
+From release 1.3, COMMAND bit 4 (CAPTURE_CANCEL) ends a capture early without a core reset, so
+alignment, counters, registers and the message store keep their state. The firmware uses it when
+a capture's tap delivers nothing, for example while the ingress is not aligned or while PFB_EN
+is 0 for tap 6.
+
+Like the other COMMAND bits, CAPTURE_CANCEL is high in the cycle after ACCESS (here called the
+pulse cycle) and acts at the core edge that ends it. The cancel takes effect when both of these
+hold in the pulse cycle:
+
+- CAPTURE_ACTIVE is 1, and
+- ``m_axis_tvalid`` is 0.
+
+While a capture is active the stream carries no message packet, and once the first word of the
+capture packet is offered ``m_axis_tvalid`` stays high until the packet's last word is
+transferred. ``m_axis_tvalid`` low in the pulse cycle therefore means that no word of the packet
+has been offered. At the edge that ends the pulse cycle a cancel that takes effect
+
+- stops the capture and discards every word captured so far,
+- drops the packet if the block has started to read it out, so no word of it is ever offered and
+  ``m_axis_tvalid`` stays 0 even where it would have risen at that edge,
+- clears CAPTURE_ACTIVE, which reads 0 from the next cycle on.
+
+CAPTURE_READY and STREAM_IDLE then follow their usual conditions, and like every reading of
+those bits they show the conditions of the cycle before the read. With RX_EN at 0 both read 1
+from the second cycle after the pulse cycle. The next capture is a new one: it starts at word 0
+and reports the sample number of its own first item.
+
+A cancel that does not take effect changes nothing. Once the packet's first word has been
+offered the packet completes as usual, however long ``m_axis_tready`` stays low, and
+CAPTURE_ACTIVE falls when its last word is transferred. A COMMAND write with CAPTURE_CANCEL is
+never refused for the cancel's sake: it completes with OKAY whether or not the cancel takes
+effect. To learn the outcome the firmware reads STATUS after the write:
+
+.. list-table::
+   :header-rows: 1
+
+   * - CAPTURE_ACTIVE
+     - STREAM_IDLE
+     - Meaning
+   * - 0
+     - any
+     - The capture is over, cancelled or with its packet sent.
+   * - 1
+     - 0
+     - The packet is being read out or is on the stream, and it will complete.
+   * - 1
+     - 1
+     - The capture is still filling, so no cancel was performed (the write was cut off by an
+       APB reset, or refused with PSLVERR). A repeated CAPTURE_CANCEL is harmless.
+
+Seen at the ports, the pulse cycle begins at least three core cycles after the first
+``apb_clk`` edge of the write's access phase and ends before the ``apb_pready`` edge. So if
+``m_axis_tvalid`` is still low at ``apb_pready`` with a capture active, the cancel has taken
+effect, and if the packet's first word was offered before the access phase began, it has not.
+In between either outcome can occur, and the stream and CAPTURE_ACTIVE always agree: no word of
+the packet, or the whole packet. The cycle in which the 512th word is captured is not seen at the
+ports, and a cancel then follows the same rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Requests that meet
+     - Outcome
+   * - CAPTURE_CANCEL with no capture active
+     - No effect and OKAY. A message packet on the stream and the queued messages are untouched.
+   * - CAPTURE_START and CAPTURE_CANCEL in one write
+     - The CAPTURE_START rule decides the write. With CAPTURE_READY at 0 it completes with
+       PSLVERR and no bit pulses, the cancel included, so an active capture goes on. With
+       CAPTURE_READY at 1 the capture starts, and the cancel has no effect, since no capture is
+       active in the pulse cycle. A capture is cancelled by a write with CAPTURE_START at 0.
+   * - CAPTURE_CANCEL in the cycle in which the 512th word is captured
+     - The cancel takes effect. The word is discarded and no packet follows.
+   * - CAPTURE_CANCEL in a cycle in which ``m_axis_tvalid`` is high with the packet's first word
+     - No effect. The packet completes as usual.
+   * - CAPTURE_CANCEL in the cycle before the packet's first word is offered
+     - The cancel takes effect, and ``m_axis_tvalid`` does not rise.
+   * - CAPTURE_CANCEL while ``m_axis_tready`` is low
+     - ``m_axis_tready`` plays no part. If the packet's first word is already offered, it waits
+       for the sink and the packet completes. Otherwise the cancel takes effect.
+   * - CAPTURE_START, a CAPTURE write or a CTRL write setting RX_EN, in the first access after
+       a cancel
+     - Accesses are performed one at a time, and the next ACCESS cycle comes at least eight core
+       cycles after the pulse cycle, so the access sees the cancel's outcome and follows the
+       usual rules. After a cancel that took effect, CAPTURE_START is accepted if CAPTURE_READY
+       is 1, a CAPTURE write with a tap of 6 or less completes with OKAY, and RX_EN can be set.
+       After one that did not, all three are refused with PSLVERR while the packet is sent.
+   * - Core reset around a cancel
+     - A core reset ends every capture. A cancel access cut off by the core reset takes effect
+       before the reset or not at all, and after the reset no capture is active and a
+       CAPTURE_CANCEL has no effect.
+   * - APB reset around a cancel
+     - A cancel access cut off by the APB reset may or may not be performed, as for every write,
+       and it is never performed twice. STATUS tells whether the capture goes on, as in the
+       table above, and with CAPTURE_ACTIVE and STREAM_IDLE both 1 the cancel is written again.
+   * - CAPTURE_CANCEL and message reception
+     - A cancel never touches a message packet, because messages are neither accepted nor queued
+       while a capture is active and the cancel acts only then. RX_EN can be set once
+       CAPTURE_ACTIVE reads 0.
+
 Concurrent requests
 -------------------
 
@@ -783,8 +889,11 @@ and the hardware meet on one register or resource, the outcome is as follows.
        message words and completions, of which none can arrive with RX_EN at 0.
    * - Capture while its tap delivers nothing
      - A capture has no time-out. Taps 0 to 5 need the ingress aligned and tap 6 needs PFB_EN.
-       CAPTURE_ACTIVE stays 1 until 512 words have been captured and sent, CAPTURE writes and
-       setting RX_EN are refused until then, and only a core reset ends a capture early.
+       CAPTURE_ACTIVE stays 1 until 512 words have been captured and sent, and CAPTURE writes
+       and setting RX_EN are refused until then. CAPTURE_CANCEL ends such a capture and keeps
+       the rest of the receiver's state (see Capture cancel). A core reset also ends it.
+   * - CAPTURE_CANCEL and the capture or stream
+     - See Capture cancel.
    * - Ingress realignment during a capture at taps 0 to 5
      - Items on both sides of the realignment are captured. They are consecutive in sample
        number but not continuous in time.

@@ -58,9 +58,10 @@ strobes. The filter bank must answer every ``pfb_coef_re``, or the APB access wa
 Unit ports
 ~~~~~~~~~~
 
-Every pulse (``cap_start``, ``fault_clear``, ``counter_clear``, ``frame_clear``, ``slot_we``,
-``inject_valid``, ``bsel_coef_we``, ``pfb_coef_we``, ``pfb_coef_re``) is a registered one-cycle
-strobe in the cycle after ACCESS. The data that goes with it (``slot_wdata``, ``inject_i``,
+Every pulse (``cap_start``, ``cap_cancel``, ``fault_clear``, ``counter_clear``, ``frame_clear``,
+``slot_we``, ``inject_valid``, ``bsel_coef_we``, ``pfb_coef_we``, ``pfb_coef_re``) is a registered
+one-cycle strobe in the cycle after ACCESS. ``cap_cancel`` follows COMMAND bit 4 and, like the
+other COMMAND bits, pulses only for a write that completes with OKAY. The data that goes with it (``slot_wdata``, ``inject_i``,
 ``inject_q``, ``bsel_coef_addr``, ``bsel_coef_wdata``, ``pfb_coef_wdata``) comes straight from
 the local copy of the access. It is valid during the strobe and changes whenever any later
 access is taken, so units must use it only with its strobe.
@@ -126,12 +127,15 @@ pulse is counted. The resets are applied at their minimum lengths.
      - pass
    * - read and write
      - all ones, all zeros and random values in every RW register, read back and at the ports;
-       every COMMAND bit; SLOT and INJECT_SAMPLE data; all band-select taps; prototype
+       each COMMAND bit 0 to 4 alone and all five together; SLOT and INJECT_SAMPLE data; all band-select taps; prototype
        coefficients across the address wrap
      - pass
    * - PSLVERR rules
      - every address of the first 2 KB not in the map and a sample above; a write to every
-       RO register; each rule of the access rules table, with the allowed case next to it
+       RO register; each rule of the access rules table, with the allowed case next to it;
+       COMMAND 0x11 with ``cap_ready`` at 0 (PSLVERR, neither ``cap_start`` nor ``cap_cancel``)
+       and at 1 (each pulses once); COMMAND 0x10 with ``cap_active`` 1 and ``cap_ready`` 0
+       (OKAY, ``cap_cancel`` pulses)
      - pass (8 checks)
    * - reads ignore PWDATA
      - every readable register read with all-ones and random PWDATA, the RW registers also
@@ -141,7 +145,7 @@ pulse is counted. The resets are applied at their minimum lengths.
        addresses) with all-ones PWDATA
      - pass
    * - core in reset
-     - write, read and COMMAND while ``core_rst_n`` is low
+     - write, read and COMMAND 0x1F while ``core_rst_n`` is low
      - pass
    * - APB reset sweep
      - writes to NCO_FCW, PFB_COEF_DATA, INJECT_SAMPLE and COMMAND with ``apb_rst_n`` falling in
@@ -157,11 +161,12 @@ pulse is counted. The resets are applied at their minimum lengths.
      - the ``core_clk`` edge, counted from the first that sees ``req`` high, at which ``ack``
        rises for every access of the run that is neither a coefficient read nor cut by a
        reset: 4 for a write, 5 for a read
-     - pass: 1457 writes, 1635 reads
+     - pass: 1461 writes, 1629 reads
 
 Each check was seen to fail once: ``tests/unit/apb_csr/mutants.py`` runs the test on a copy of
 the RTL with one fault per check (a wrong reset value, a wrong read path, an extra decoded
 address, a missing read-only flag, each rule removed or shifted by one, the SLOT rule applied to
 reads, no refusal while the core is in reset, ``req`` without reset, ``req`` not cleared by the
-core reset, a register read held in WAIT for one more cycle). All 15 were caught.
+core reset, a register read held in WAIT for one more cycle, ``cap_cancel`` taken from COMMAND
+bit 3, ``cap_cancel`` pulsed for a refused write). All 17 were caught.
 ``verilator --lint-only -Wall`` is clean on ``apb_slave`` and ``csr``.
