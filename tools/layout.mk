@@ -11,3 +11,6 @@ export LAYOUT_CTS_OPTIONS := -max_skew 0.3 -max_slew 0.18 -clone_clock_gates
 # and before detailed routing
 export CLOCK_ROUTING_TCL := $(abspath tools/clock_routing.tcl)
 export PRE_DETAIL_ROUTE_TCL := $(abspath tools/clock_routing.tcl)
+
+# Bounds on the capture cancel ECO's long net, for its routing in the scratch layout
+export ECO_ROUTING_TCL := $(abspath tools/eco_routing.tcl)
