@@ -98,11 +98,13 @@ xprop-rtl:
 	@$(call rtl_sim,reset_xprop_tb,$(XPROP_SEED),$(CHECK_RTL) $(SRAM_MODEL) $(GATE_MODEL) tests/xprop/reset_xprop_tb.sv) \
 	    > $(CHECKS_DIR)/xprop/rtl.log 2>&1; status=$$?; $(call xprop_result,rtl)
 
+XPROP_SYNTH ?= build/synth/aisrx.v
+
 xprop-synth:
 	@mkdir -p $(CHECKS_DIR)/xprop
-	@test -f build/synth/aisrx.v || { echo "xprop: no netlist build/synth/aisrx.v"; exit 1; }
+	@test -f $(XPROP_SYNTH) || { echo "xprop: no netlist $(XPROP_SYNTH)"; exit 1; }
 	@echo "xprop: synthesized netlist"
-	@$(call netlist_sim,reset_xprop_tb,$(XPROP_SEED),-v $(SRAM_MODEL) build/synth/aisrx.v tests/xprop/reset_xprop_tb.sv) \
+	@$(call netlist_sim,reset_xprop_tb,$(XPROP_SEED),-v $(SRAM_MODEL) $(XPROP_SYNTH) tests/xprop/reset_xprop_tb.sv) \
 	    > $(CHECKS_DIR)/xprop/synth.log 2>&1; status=$$?; $(call xprop_result,synth)
 
 xprop-final:

@@ -4,12 +4,17 @@ include tools/fourstate.mk
 
 PYTHON ?= python3
 BUILD ?= build
-RTL_FILES ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+# A patched copy of the sources (eco/) runs with its own design.json, file list and bench
+BENCH_DESIGN ?= design.json
+BENCH_LIST ?= tb/bench.f
+BENCH_TB ?= tb/aisrx_tb.sv
+BENCH_PKG ?= rtl/aisrx_pkg.sv
+RTL_FILES ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(BENCH_DESIGN)'))['files']))")
 
 BENCH_DIR := $(BUILD)/bench
-BENCH_FILES = $(RTL_FILES) $(shell cat tb/bench.f)
-BENCH_PERIOD := $(shell $(PYTHON) -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
-BENCH_RUNS = $(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))"
+BENCH_FILES = $(RTL_FILES) $(shell cat $(BENCH_LIST))
+BENCH_PERIOD := $(shell $(PYTHON) -c "import json; print(json.load(open('$(BENCH_DESIGN)'))['clocks'][0]['period_ns'])")
+BENCH_RUNS = $(PYTHON) -c "import json; print('\n'.join(json.load(open('$(BENCH_DESIGN)'))['bench']['plusargs']))"
 BENCH_SEED ?= 1
 
 .PHONY: bench bench-build bench-fourstate cases
@@ -18,7 +23,7 @@ BENCH_SEED ?= 1
 cases:
 	$(PYTHON) tests/gen_cases.py
 
-$(BENCH_DIR)/bench.f: design.json tb/bench.f
+$(BENCH_DIR)/bench.f: $(BENCH_DESIGN) $(BENCH_LIST)
 	@mkdir -p $(BENCH_DIR)
 	printf '%s\n' $(BENCH_FILES) > $@
 
@@ -78,7 +83,7 @@ NETLIST_CELLS := $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v
 VERILATOR_FLOPS := tb/models/sky130_fd_sc_hd__udp_dff.v
 
 # The bench reads one size from the RTL package, which holds no logic
-NETLIST_FILES = rtl/aisrx_pkg.sv tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v $(BENCH_NETLIST) tb/aisrx_tb.sv
+NETLIST_FILES = $(BENCH_PKG) tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v $(BENCH_NETLIST) $(BENCH_TB)
 NETLIST_ARGS = +test=$(NETLIST_TEST) +seed=$$seed +rounds=$(NETLIST_ROUNDS) +period_ns=$(BENCH_PERIOD)
 
 # With a clock tree the core reset is released 1 ns before a core clock edge at the pin, so the
@@ -122,7 +127,7 @@ netlist-inputs:
 # Content keys of the inputs, so that a netlist or layout given by another path rebuilds even when
 # its files are older than the last build
 $(NETLIST_DIR)/netlist.key: FORCE | netlist-inputs
-	$(call content_key,$@,$(BENCH_NETLIST) tb/aisrx_tb.sv $(VERILATOR_FLOPS),$(BENCH_NETLIST))
+	$(call content_key,$@,$(BENCH_NETLIST) $(BENCH_TB) $(VERILATOR_FLOPS),$(BENCH_NETLIST))
 
 .PRECIOUS: $(NETLIST_DIR)/sdf/%.key
 
