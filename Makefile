@@ -4,7 +4,9 @@
 #                 the flow through routing with its checks, and equivalence
 # make -j2 test   the same in two lanes: the layout chain on the flow's 8 threads, and the other
 #                 checks one at a time beside it on up to 4
-# make signoff    every stage from a clean checkout, then the whole sign-off
+# make signoff    every stage from a clean checkout, then the whole sign-off of release 1.2 and
+#                 of the capture cancel ECO (release 1.3), with the project's checks on both layouts
+# make eco        the capture cancel ECO on the routed database of release 1.2
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := test
@@ -22,6 +24,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include tb/bench.mk
 include scripts/checks.mk
+include eco/capture-cancel/eco.mk
 
 # The flow's targets on one command line carry no order between them, so under make -j its make
 # must still run them one at a time
@@ -59,7 +62,8 @@ layout-checks: finish
 
 # Equivalence runs as a chain: the synthesized netlist against the RTL, then the final netlist
 # against the synthesized one. Each proof fails the run unless it decides equal within its budget.
-test: layout-checks layout equiv-final model-test unit early check-floorplan signoff-sources bench equiv-synth
+test: layout-checks layout equiv-final eco-layout-checks eco-equiv model-test unit early check-floorplan \
+    signoff-sources bench eco-unit eco-sources equiv-synth
 
 # Lanes of make -j2 test. The layout chain comes first in the list, so it starts at once. The other
 # checks follow each other, with the builds behind them, so that each lane holds one job slot.
@@ -72,11 +76,20 @@ early: | unit
 check-floorplan: | early
 signoff-sources: | check-floorplan
 bench-build: | signoff-sources
-$(EQUIV_DIR)/synth/aisrx.v $(EQUIV_DIR)/in/ref.v: | bench
+eco-unit: | bench
+eco-sources: | eco-unit
+$(EQUIV_DIR)/synth/aisrx.v $(EQUIV_DIR)/in/ref.v: | eco-sources
 equiv-synth: | synth
 equiv-final: | finish equiv-synth
+eco-layout-checks: | layout-checks
+eco-equiv: | eco-layout-checks equiv-final
 endif
 
-# Whole sign-off, then the project's own checks of what the sign-off does not measure
-signoff: layout
-	signoff run signoff/aisrx.toml; status=$$?; $(MAKE) -k -j4 checks || status=1; exit $$status
+# Whole sign-off of release 1.2 and of the capture cancel ECO (release 1.3), each followed by the
+# project's own checks on its layout
+signoff: layout eco eco-picture
+	signoff run signoff/aisrx.toml; status=$$?; \
+	    $(MAKE) -k -j4 checks || status=1; \
+	    signoff run $(ECO_CONFIG) || status=1; \
+	    $(MAKE) -k eco-checks || status=1; \
+	    exit $$status

@@ -1,8 +1,12 @@
 # Hand-off views of the routed block for chip integration, written to build/handoff.
 # Include after flow/flow.mk. Each view is redone only when the content of its inputs changed,
-# with the key and done files of flow.mk.
+# with the key and done files of flow.mk. The views come from the layout of the release that is
+# handed over: release 1.3, the capture cancel ECO (eco/capture-cancel/eco.mk). With
+# HANDOFF_RESULTS=$(RESULTS) HANDOFF_STAMP=$(STAMPS)/finish.done they come from release 1.2.
 
 HANDOFF := $(abspath build/handoff)
+HANDOFF_RESULTS ?= $(FLOW_WORK)/results/sky130hd/aisrx/eco
+HANDOFF_STAMP ?= $(STAMPS)/eco_cancel.done
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -18,15 +22,15 @@ HANDOFF_DONE := $(addprefix $(HANDOFF_WORK)/,copies.done views_sdc.done blackbox
 .PHONY: handoff handoff-sta handoff-notes
 .NOTPARALLEL: handoff handoff-sta
 
-handoff: finish $(HANDOFF_DONE) $(HANDOFF_WORK)/check.done $(HANDOFF_STA_RUNS:%=$(HANDOFF_WORK)/sta_%.done)
+handoff: $(HANDOFF_STAMP) $(HANDOFF_DONE) $(HANDOFF_WORK)/check.done $(HANDOFF_STA_RUNS:%=$(HANDOFF_WORK)/sta_%.done)
 	@cat $(HANDOFF_STA_RUNS:%=$(HANDOFF_WORK)/sta_%.rpt) | grep '^handoff-sta '
 
 # GDS as routed
-$(HANDOFF_WORK)/copies.key: FORCE $(STAMPS)/finish.done
-	$(call content_key,$@,$(STAMPS)/finish.done,)
+$(HANDOFF_WORK)/copies.key: FORCE $(HANDOFF_STAMP)
+	$(call content_key,$@,$(HANDOFF_STAMP),)
 
 $(HANDOFF_WORK)/copies.done: $(HANDOFF_WORK)/copies.key
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/aisrx.gds
+	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF)/aisrx.gds
 	cd $(HANDOFF) && sha256sum aisrx.gds > $@
 
 # Functional constraints for the timing views, without set_driving_cell, which would add the
@@ -52,18 +56,18 @@ $(HANDOFF_WORK)/blackbox.done: $(HANDOFF_WORK)/blackbox.key
 	cd $(HANDOFF) && sha256sum aisrx_blackbox.v > $@
 
 # Lane pin order as routed, checked against the order of the specification
-$(HANDOFF_WORK)/lane_pins.key: FORCE $(STAMPS)/finish.done
-	$(call content_key,$@,$(STAMPS)/finish.done scripts/lane_pins.py,)
+$(HANDOFF_WORK)/lane_pins.key: FORCE $(HANDOFF_STAMP)
+	$(call content_key,$@,$(HANDOFF_STAMP) scripts/lane_pins.py,)
 
 $(HANDOFF_WORK)/lane_pins.done: $(HANDOFF_WORK)/lane_pins.key
-	$(PYTHON) scripts/lane_pins.py $(RESULTS)/6_final.def $(HANDOFF)/lane_pins.csv
+	$(PYTHON) scripts/lane_pins.py $(HANDOFF_RESULTS)/6_final.def $(HANDOFF)/lane_pins.csv
 	cd $(HANDOFF) && sha256sum lane_pins.csv > $@
 
 # Layout sessions: $(1) view, $(2) log, $(3) variables of the view
 define handoff_session
 	@mkdir -p $(HANDOFF_WORK)
 	@start=$$(date +%s); \
-	    RESULTS_DIR=$(RESULTS) HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=$(1) $(3) \
+	    RESULTS_DIR=$(HANDOFF_RESULTS) HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=$(1) $(3) \
 	    $(LAYOUT_EXE) -exit -threads $(HANDOFF_THREADS) flow/handoff.tcl > $(2) 2>&1 \
 	    || { grep -E "ERROR|Error" $(2) | tail -20; exit 1; }; \
 	    echo "handoff $(1): $$(( $$(date +%s) - start )) s"
@@ -71,20 +75,20 @@ endef
 
 # Abstract, and the netlist with the antenna diodes that the parasitics name. The flow's own
 # 6_final.v leaves the diodes out, so a timer that reads it with these SPEF files warns on them.
-$(HANDOFF_WORK)/lef.key: FORCE $(STAMPS)/finish.done
-	$(call content_key,$@,$(STAMPS)/finish.done flow/handoff.tcl tools/tools.mk,)
+$(HANDOFF_WORK)/lef.key: FORCE $(HANDOFF_STAMP)
+	$(call content_key,$@,$(HANDOFF_STAMP) flow/handoff.tcl tools/tools.mk,)
 
 $(HANDOFF_WORK)/lef.done: $(HANDOFF_WORK)/lef.key
 	$(call handoff_session,lef,$(HANDOFF_WORK)/lef.log,)
 	cd $(HANDOFF) && sha256sum aisrx.lef aisrx.v > $@
 
 # Parasitics and timing view, one session a corner with that corner's cell library alone
-handoff_corner_inputs = $(STAMPS)/finish.done $(HANDOFF_WORK)/views_sdc.done flow/handoff.tcl tools/tools.mk \
+handoff_corner_inputs = $(HANDOFF_STAMP) $(HANDOFF_WORK)/views_sdc.done flow/handoff.tcl tools/tools.mk \
     $(KIT_DIR)/$(SRAM).lib $(HANDOFF_CELL_LIBS)/sky130_fd_sc_hd__$(1).lib scripts/extract_rc.tcl scripts/layout_views.tcl
 handoff_corner_env = PDK_ROOT=$(PDK_ROOT) KIT_DIR=$(KIT_DIR) \
     VIEW_SDC=$(HANDOFF_WORK)/func_views.sdc
 
-$(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/%.key): $(HANDOFF_WORK)/%.key: FORCE $(STAMPS)/finish.done \
+$(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/%.key): $(HANDOFF_WORK)/%.key: FORCE $(HANDOFF_STAMP) \
     $(HANDOFF_WORK)/views_sdc.done $(KIT_DIR)/$(SRAM).lib
 	$(call content_key,$@,$(call handoff_corner_inputs,$*),$*)
 
@@ -122,7 +126,7 @@ $(HANDOFF_WORK)/constraints.done: $(HANDOFF_WORK)/constraints.key
 	cd $(HANDOFF) && sha256sum $(HANDOFF_MODES:%=aisrx_%.sdc) > $@
 
 # Views against the routed DEF, the final netlist and each other
-HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py --def $(RESULTS)/6_final.def --sram-lef $(KIT_DIR)/$(SRAM).lef \
+HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py --def $(HANDOFF_RESULTS)/6_final.def --sram-lef $(KIT_DIR)/$(SRAM).lef \
     --corners $(HANDOFF_CORNERS)
 
 $(HANDOFF_WORK)/check.key: FORCE $(HANDOFF_DONE)
@@ -166,5 +170,5 @@ handoff-sta: $(HANDOFF_STA_RUNS:%=$(HANDOFF_WORK)/sta_%.done)
 
 # Figures for the integration notes, from the views of the last hand-off
 handoff-notes: $(HANDOFF_STA_RUNS:%=$(HANDOFF_WORK)/sta_%.done)
-	$(PYTHON) scripts/handoff_notes.py --def $(RESULTS)/6_final.def --corners $(HANDOFF_CORNERS) \
+	$(PYTHON) scripts/handoff_notes.py --def $(HANDOFF_RESULTS)/6_final.def --corners $(HANDOFF_CORNERS) \
 	    $(HANDOFF) $(HANDOFF_NOTES)
