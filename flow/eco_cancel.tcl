@@ -5,8 +5,8 @@
 # with that of the patched RTL. Every register whose next state changed is one that the patch
 # clears on capture_cancel, so each gets an AND with the inverted cancel in front of its D pin.
 # The one new register, u_csr.cap_cancel, takes the term that the other COMMAND pulses share,
-# ANDed with access_wdata[4], and joins the scan chain behind u_csr.cap_start. No start cell
-# moves, and only the nets of the new cells are routed again.
+# ANDed with access_wdata[4], and joins the nearest scan chain. No start cell moves, and the
+# nets of the new cells are routed again incrementally.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_START_DB) $::env(ECO_START_SDC)
@@ -137,10 +137,12 @@ if {[llength $shared] != 1} {
 set command_write_n [$block findNet [lindex $shared 0]]
 set wdata4 [eco_pin_net [eco_inst {u_csr.access_wdata[4]$_DFF_P_}] Q]
 
-# The cancel term and the clears sit among the cleared registers. The decode sits beside
-# access_wdata[4], by the APB pins, and takes the shared COMMAND term from the register file's
-# west side through a repeater, since either input loaded with a wire across the die slowed its
-# own paths by 4 ns. A second repeater drives the new register.
+# The cancel term and the clears sit among the cleared registers. The decode and the new register
+# sit beside access_wdata[4], by the APB pins. The shared COMMAND term comes from the register
+# file's west side through two repeaters 0.85 mm apart, and a third repeater takes the register's
+# output 0.6 mm to the cancel term. Either decode input loaded with a wire across the die slowed
+# its own paths by 4 ns, one buf_8 for the 1.7 mm left 1.2 ns of slew at the far end, and with the
+# register beside the cancel term the decode and both wires in one cycle missed setup by 0.15 ns.
 set sum_x 0.0
 set sum_y 0.0
 foreach name $cleared {
@@ -160,30 +162,54 @@ foreach iterm [$command_write_n getITerms] {
 if {$command_driver eq ""} {
     error "ECO: the shared COMMAND term has no driver"
 }
-set wdata4_register [eco_inst {u_csr.access_wdata[4]$_DFF_P_}]
+lassign [eco_center $command_driver] west_x west_y
+lassign [eco_center [eco_inst {u_csr.access_wdata[4]$_DFF_P_}]] east_x east_y
 
-set cap_cancel [eco_add sky130_fd_sc_hd__sdfrtp_1 {u_csr.cap_cancel$_DFF_PP0_} $middle_x $middle_y]
-lassign [eco_center $command_driver] x y
-set command_repeater [eco_add sky130_fd_sc_hd__buf_8 eco_command_repeater $x $y]
-lassign [eco_center $wdata4_register] x y
-set cancel_decode [eco_add sky130_fd_sc_hd__nor2b_2 eco_cancel_decode $x $y]
-set cancel_repeater [eco_add sky130_fd_sc_hd__buf_8 eco_cancel_repeater $x $y]
+set cap_cancel [eco_add sky130_fd_sc_hd__sdfrtp_1 {u_csr.cap_cancel$_DFF_PP0_} $east_x $east_y]
+set command_repeater [eco_add sky130_fd_sc_hd__buf_8 eco_command_repeater $west_x $west_y]
+# Halfway along the channel of access_wdata[4], since the straight midpoint lies in an SRAM
+set command_relay [eco_add sky130_fd_sc_hd__buf_8 eco_command_relay [expr {($west_x + $east_x) / 2}] $east_y]
+set cancel_decode [eco_add sky130_fd_sc_hd__nor2b_2 eco_cancel_decode $east_x $east_y]
+set cancel_repeater [eco_add sky130_fd_sc_hd__buf_8 eco_cancel_repeater $east_x $east_y]
+set command_near [eco_new_net eco_command_write_n_west]
 set command_far [eco_new_net eco_command_write_n]
-set decoded [eco_new_net eco_cancel_decoded]
 set cancel_d [eco_new_net eco_cancel_d]
 eco_connect $command_repeater A $command_write_n
-eco_connect $command_repeater X $command_far
+eco_connect $command_repeater X $command_near
+eco_connect $command_relay A $command_near
+eco_connect $command_relay X $command_far
 eco_connect $cancel_decode A $command_far
 eco_connect $cancel_decode B_N $wdata4
-eco_connect $cancel_decode Y $decoded
-eco_connect $cancel_repeater A $decoded
-eco_connect $cancel_repeater X $cancel_d
+eco_connect $cancel_decode Y $cancel_d
 eco_connect $cap_cancel D $cancel_d
 
-# Clock, reset and scan enable as cap_active's, an ungated core_clk register beside it
-set cap_active [eco_inst {u_msg_buf.cap_active$_DFFE_PP0P_}]
+# Clock, reset and scan enable as those of the nearest register on an ungated core_clk leaf with
+# the core reset
+set nearest ""
+set neighbour ""
+foreach inst [$block getInsts] {
+    if {![string match sky130_fd_sc_hd__sdfrtp_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set clock [[$inst findITerm CLK] getNet]
+    set reset [[$inst findITerm RESET_B] getNet]
+    if {$clock eq "NULL" || $reset eq "NULL" || ![string match clknet_leaf_*_core_clk_tap_* [$clock getName]]
+            || ![string match core_reset_tree_* [$reset getName]]} {
+        continue
+    }
+    lassign [eco_center $inst] x y
+    set distance [expr {abs($x - $east_x) + abs($y - $east_y)}]
+    if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set neighbour $inst
+    }
+}
+if {$neighbour eq ""} {
+    error "ECO: no register on an ungated core_clk leaf with the core reset"
+}
+utl::info FLW 936 "ECO: the new register takes clock, reset and scan enable of [$neighbour getName], [expr {$nearest / double($dbu)}] um away"
 foreach pin {CLK RESET_B SCE} {
-    eco_connect $cap_cancel $pin [eco_pin_net $cap_active $pin]
+    eco_connect $cap_cancel $pin [eco_pin_net $neighbour $pin]
 }
 
 # Scan: the new flop goes into the nearest core_clk chain, behind the flop nearest to it that
@@ -204,7 +230,7 @@ for {set index 0} {$index + 1 < [llength $chain_rows]} {incr index} {
         continue
     }
     lassign [eco_center [eco_inst [string map {\\ {}} [lindex $row 3]]]] x y
-    set distance [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
+    set distance [expr {abs($x - $east_x) + abs($y - $east_y)}]
     if {$nearest eq "" || $distance < $nearest} {
         set nearest $distance
         set start_row $index
@@ -217,16 +243,20 @@ set predecessor [eco_inst [string map {\\ {}} [lindex $chain_rows $start_row 3]]
 set successor [eco_inst [string map {\\ {}} [lindex $chain_rows [expr {$start_row + 1}] 3]]]
 utl::info FLW 932 "ECO: scan chain [lindex $chain_rows $start_row 0] gets the new flop between [$predecessor getName] and [$successor getName]"
 set cancel_q [eco_new_net eco_cap_cancel_q]
+set cancel_far [eco_new_net eco_cap_cancel_far]
 eco_connect $cap_cancel SCD [eco_pin_net $successor SCD]
 eco_connect $cap_cancel Q $cancel_q
 eco_connect $successor SCD $cancel_q
+eco_connect $cancel_repeater A $cancel_q
+eco_connect $cancel_repeater X $cancel_far
 
 # Cancel term: cap_cancel & cap_active & ~tvalid
+set cap_active [eco_inst {u_msg_buf.cap_active$_DFFE_PP0P_}]
 set tvalid [eco_inst {u_msg_buf.u_axis_tx.tvalid$_DFFE_PP0P_}]
 set cancel_gate [eco_add sky130_fd_sc_hd__and3b_4 eco_capture_cancel $middle_x $middle_y]
 set cancel_net [eco_new_net eco_capture_cancel_net]
 eco_connect $cancel_gate A_N [eco_pin_net $tvalid Q]
-eco_connect $cancel_gate B $cancel_q
+eco_connect $cancel_gate B $cancel_far
 eco_connect $cancel_gate C [eco_pin_net $cap_active Q]
 eco_connect $cancel_gate X $cancel_net
 

@@ -36,7 +36,7 @@ define content_key
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)): inputs changed"; fi
 endef
 
-.PHONY: synth floorplan place picture cts grt route eco finish gds routed-picture layout
+.PHONY: synth floorplan place picture cts grt route routed-repair finish gds routed-picture layout
 .PHONY: FORCE
 FORCE:
 
@@ -197,7 +197,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.key
 	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
 	sha256sum $(RESULTS)/5_route.odb > $@
 
-eco: $(STAMPS)/eco.done
+routed-repair: $(STAMPS)/eco.done
 
 # Final database, DEF and netlist, then the GDS with the port shapes drawn on metal as well
 FINISH_INPUTS = $(STAMPS)/eco.done flow/config.mk flow/gds_pins.py flow/report_clocks.tcl tools/tools.mk

@@ -15,13 +15,13 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["u_csr.cap_cancel*"]
 reason = "the new cancel request register is a sink of the core_clk tree, on the leaf net of cap_active beside it"
 
-# Own targets, from the patch: 17 clears, the cancel term, the decode, two repeaters and the new
-# register make 22 cells, and the global router's antenna repair puts one load gate on the long
-# nets (seen in the ECO's trial runs). The patch touches 47 nets: 22 new ones and 25 that gained
-# or lost a pin.
+# Own targets, from the patch: 17 clears, the cancel term, the decode, three repeaters and the
+# new register make 23 cells, and the global router's antenna repair puts one load gate on the
+# long nets (seen in the ECO's trial runs). The patch touches 48 nets: 23 new ones and 25 that
+# gained or lost a pin.
 [[goal]]
 figure = "cells_added"
-max = 23
+max = 24
 
 [[goal]]
 figure = "cells_removed"
@@ -37,7 +37,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 47
+max = 48
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"

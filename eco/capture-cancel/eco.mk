@@ -18,18 +18,18 @@ ECO_FINAL_NETLIST := $(ECO_RESULTS)/6_final.v
 .PHONY: eco-src eco-synth eco eco-picture eco-bench eco-unit eco-sources eco-layout-checks
 .PHONY: eco-checks eco-bench-netlist-all eco-handoff eco-equiv
 
-# Patched copy: rtl, tb, model and the unit tests, with its design.json naming the copy
+# Patched copy of the sources, whose design.json names the copy. The unit tests run inside it and
+# reach the project's scripts from there.
 ECO_SOURCE_FILES = $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.f tb/*.mk tb/models/*.v model/aisrx/*.py model/tests/*.py \
-    tests/unit/*/* tests/cases/*)) design.json $(ECO_PATCHES) scripts/eco_design.py
+    tests/unit/*/* tests/cases/* scripts/*.py scripts/*.tcl)) design.json $(ECO_PATCHES)
 
 $(ECO_DIR)/src.key: FORCE
 	$(call content_key,$@,$(ECO_SOURCE_FILES),)
 
 $(ECO_DIR)/src.done: $(ECO_DIR)/src.key
 	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/tests
-	cp -r rtl tb model design.json $(ECO_SRC)/
-	cp -r tests/unit tests/cases $(ECO_SRC)/tests/
+	mkdir -p $(ECO_SRC)
+	tar -c --exclude=./build --exclude=./.git . | tar -x -C $(ECO_SRC)
 	set -e; for patch in $(ECO_PATCHES); do \
 	    patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch -r - < $$patch; \
 	done
@@ -103,15 +103,18 @@ eco-bench: $(ECO_DIR)/src.done
 	$(MAKE) --no-print-directory $(ECO_BENCH_VARS) bench
 
 eco-unit: $(ECO_DIR)/src.done
-	@set -e; for dir in $(ECO_SRC)/tests/unit/*/; do echo "== $$dir"; $(MAKE) -j1 -C $$dir; done
+	@set -e; for dir in $(ECO_SRC)/tests/unit/*/; do \
+	    echo "== $$dir"; mkdir -p $(ECO_SRC)/build/unit/$$(basename $$dir); $(MAKE) -j1 -C $$dir; \
+	done
 
 # Sign-off of the patched sources: lock, design and bench, as CI runs them
 eco-sources: $(ECO_DIR)/src.done
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(ECO_DIR)/signoff-sources
 
-# The ECO's layout against its constraints, the frozen start and the patched synthesis
+# The ECO's routing, slack in both modes and its frozen start, as CI runs them. The whole
+# sign-off of the configuration runs in make signoff.
 eco-layout-checks: eco
-	signoff run $(ECO_CONFIG) --only constrained,exceptions,macros,grid,routing,slack,equiv,frozen,goals \
+	signoff run $(ECO_CONFIG) --only routing,slack,frozen \
 	    --out $(ECO_DIR)/signoff-layout
 
 # The project's own checks on the ECO's layout, with the patched RTL and its synthesis
