@@ -197,7 +197,8 @@ unit documents and the tests.
        documents left the new pulse out of their port and coverage lists.
      - Unit tests of the register file and the store count and sweep the cancel, and the unit
        documents list it.
-     - ``make unit`` on the patched copy; each new check seen failing on a planted fault.
+     - ``make eco-unit`` (the unit tests on the patched copy); each new check seen failing on a
+       planted fault.
    * - C4
      - low
      - The store's document gave the wrong reason for a capture packet leaving without a gap,

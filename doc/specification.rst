@@ -54,7 +54,8 @@ the oldest. The stages below follow it in order.
      - NRZI decoding, flags, destuffing, CRC-16 and slot timestamps
    * - ``msg_buf``, ``axis_tx``
      - stream words
-     - Message store in one SRAM, slot queue and stream master, capture packets
+     - Message store in one SRAM, slot queue and stream master, capture packets and their
+       cancel (release 1.3)
    * - ``cap_tap``
      - one word per cycle
      - Selects and decimates a tap point for capture
