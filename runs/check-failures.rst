@@ -107,6 +107,33 @@ The commands, as the makefile runs them (``$FAIL`` is ``build/h_handoff/fail_onc
 The other runs differ only in the folder, the edited file and the script. The whole set took
 266 s, one session at a time.
 
+Release 1.3 added two scripts, and ``fail_once.mk`` runs each on a bad input too
+(``make -f tests/checks/fail_once.mk fail-eco-changes fail-handoff-compare``, run on the release
+1.3 build):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 24 30
+
+   * - Check
+     - Bad input
+     - On the good input
+     - On the bad input
+   * - ECO change list (``scripts/eco_changes.py``)
+     - the two syntheses the wrong way round, so the patch would remove a register
+     - ``1 new registers, 17 changed, 18 gates in the new fan-out``
+     - ``1 registers removed by the patch, first u_csr.cap_cancel$_DFF_PP0_``, exit 1
+   * - hand-off comparison (``scripts/handoff_compare.py``)
+     - the release 1.3 views against a copy without the slow Liberty view
+     - every view compared, exit 0
+     - ``NOT COMPARED: .../aisrx_ss_100C_1v60.lib is missing``, exit 1
+
+The comparison was also run on hand-edited copies of the release 1.2 views while it was
+written: a moved pin shape, a dropped pin, changed antenna values, two lane pins swapped, an SDC
+line changed, a timing arc dropped, a table value raised by 5% and a cut-off LEF each showed as a
+difference or as NOT COMPARED, and an unchanged copy read the same in every view. Those copies
+are not kept in the repository.
+
 Notes
 -----
 

@@ -21,7 +21,7 @@ BAD := $(PYTHON) tests/checks/bad_inputs.py
 
 FAIL_TESTS := fail-handoff-lef fail-handoff-sdc fail-handoff-reason fail-handoff-sta-source fail-handoff-sta-port \
     fail-lane-order fail-floorplan-config fail-floorplan-keepout fail-floorplan-scan-reach fail-gray-bus fail-clock-report \
-    fail-correlation
+    fail-correlation fail-eco-changes fail-handoff-compare
 
 .PHONY: fail-once $(FAIL_TESTS) handoff-sta-run
 
@@ -129,3 +129,17 @@ fail-clock-report:
 	    --instance '^u_ingress\.g_lane\[1\]\.u_fifo\.g_word\[6\]\.word_data\[5\]' --pin CLK --factor 10
 	$(call expect_failure,$@,DEF=$(FINAL_DEF) MODE=func CORNER=tt SPEF=$(FAIL_DIR)/clock_report/detour.spef \
 	    KIT_DIR=$(KIT_DIR) REPORT=$(FAIL_DIR)/clock_report/func_tt.rpt openroad -exit -no_init -threads 1 scripts/clock_report.tcl,^FAIL: lane_clk1: (skew|insertion))
+
+# ECO change list: the two syntheses given the wrong way round, so that the patch would remove a
+# register, which the ECO script cannot do
+fail-eco-changes:
+	$(call expect_failure,$@,$(PYTHON) scripts/eco_changes.py build/eco/synth/aisrx.v $(SYNTH_DIR)/aisrx.v \
+	    $(FAIL_DIR)/eco_changes.tsv,registers removed by the patch)
+
+# Hand-off comparison: a folder without its slow timing view, which must not read as unchanged
+fail-handoff-compare:
+	rm -rf $(FAIL_DIR)/handoff_compare
+	mkdir -p $(FAIL_DIR)/handoff_compare
+	cp $(filter-out %aisrx_ss_100C_1v60.lib,$(wildcard $(HANDOFF)/*.lef $(HANDOFF)/*.lib $(HANDOFF)/*.sdc \
+	    $(HANDOFF)/*.csv $(HANDOFF)/*_blackbox.v)) $(FAIL_DIR)/handoff_compare/
+	$(call expect_failure,$@,$(PYTHON) scripts/handoff_compare.py $(HANDOFF) $(FAIL_DIR)/handoff_compare,NOT COMPARED)
