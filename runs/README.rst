@@ -247,3 +247,53 @@ run are in this folder.
      - 0 (router)
      - same final DEF as r12b
      - ci-time.rst
+   * - e1: capture cancel ECO, every touched net routed anew
+     - 448df02 with the first ECO script
+     - ECO routed, GDS
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 0 (router)
+     - 21 cells added, 965 nets rerouted
+     - eco-capture-cancel.rst
+   * - e2: ECO with every untouched net held as special wiring (five rounds)
+     - 448df02 with the held-wiring scripts
+     - detailed route, not closed
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 54 to 1,752 on free nets
+     - 21 cells added
+     - eco-capture-cancel.rst
+   * - e3: ECO keeping the wires of nets that only gained a pin
+     - 448df02 with the decode at the west side
+     - sign-off subset
+     - -3.884 (sign-off)
+     - 184 endpoints
+     - not read
+     - none
+     - 0 (router)
+     - 22 cells added, 638 untouched nets moved
+     - eco-capture-cancel.rst
+   * - e4: decode beside ``access_wdata[4]``, register beside the cancel term
+     - 448df02 with one repeater, then two
+     - sign-off subset
+     - -0.152 (sign-off)
+     - 1 endpoint
+     - +0.096 (ff, sign-off)
+     - none
+     - 0 (router)
+     - 24 cells added (one an antenna load), 401 nets rerouted
+     - eco-capture-cancel.rst
+   * - r13: capture cancel ECO, register beside the decode (release 1.3 layout)
+     - __COMMIT__
+     - sign-off
+     - +0.136 (sign-off)
+     - 0
+     - +0.096 (ff, sign-off)
+     - none
+     - 0 (router), DRC and LVS __DRC__
+     - 23 cells added, 378 nets rerouted
+     - signoff-release-1.3.rst

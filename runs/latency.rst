@@ -448,6 +448,63 @@ both unit-delay runs (``fault: caught in 2 of 2 runs``, seed 4 with ``apb_rst_n,
 132 reads 0x02110210 0x0213020a, expected 0x02110210 0x02130212 (word 132)``). The zero-delay
 fault run was made on the release 1.1 netlist only.
 
+Release 1.3 netlist
+-------------------
+
+The README's latency figures for release 1.3 come from the final netlist of the capture cancel
+ECO (run r13, ``6_final.v`` MD5 ``d2cda712046eca850df588956c2a3bff``, final DEF SHA-256
+``6b445701...``), with the patched bench and the SPEF that ``make eco-checks`` extracted from
+that DEF:
+
+.. code-block:: sh
+
+   make eco-bench-netlist-all
+
+All 17 runs passed in 46 min 30 s, the Verilator build (826 s on four threads) included. The
+eleventh bench run, ``test=cancel``, is among the zero-delay runs.
+
+.. code-block:: text
+
+   Run                   Seed  Alignments  Latency histogram (edges: count)  Time   Result
+   unit latency          4     37          5: 35, 6: 2                       8 s    PASS
+   unit latency          5     37          5: 35, 6: 2                       7 s    PASS
+   sdf_ss latency        4     37          4: 1, 5: 36                       227 s  PASS
+   sdf_ss latency        5     37          4: 1, 5: 36                       203 s  PASS
+   sdf_ff latency        4     37          5: 37                             194 s  PASS
+   sdf_ff latency        5     37          4: 1, 5: 36                       196 s  PASS
+   verilator workload    1     2           5: 2                              218 s  PASS
+   verilator ingress     1     35          5: 35                             49 s   PASS
+   verilator ingress     2     35          5: 35                             46 s   PASS
+   verilator ingress     3     35          5: 35                             50 s   PASS
+   verilator latency     4     37          5: 37                             95 s   PASS
+   verilator latency     5     37          5: 37                             85 s   PASS
+   verilator correction  1     1           5: 1                              33 s   PASS
+   verilator inject      1     1           5: 1                              99 s   PASS
+   verilator resets      1     14          5: 14                             80 s   PASS
+   verilator errors      1     2           5: 2                              26 s   PASS
+   verilator cancel      6     6           5: 6                              132 s  PASS
+   17 passed, 0 failed
+
+The histograms equal those of release 1.2. The timing checks after the first microsecond found
+at ss the same counts as on release 1.2 (5,810 and 4,759 at synchronizer first stages, 13 and 7
+elsewhere), and at ff 1,018 and 1,043 at first stages and none elsewhere.
+
+The cancel run was also given to the unit-delay and SDF simulations, which ``bench-netlist-all``
+does not do (``NETLIST_TEST=cancel NETLIST_SEEDS=6`` with the ECO's variables). With the routed
+delays at ss it passed (350 s; 2,696 timing misses at first stages and 3 elsewhere), at ff
+__CANCEL_FF__. In unit delay it failed with 16 errors. The run places each cancel from the ports,
+with offsets that it measures at the start of the run and then holds fixed: a read samples its
+register 3 core edges after the first core edge past the APB edge that takes the access, and a
+write pulses 4 edges after it. In unit delay the synchronizer of the APB request took one edge
+more or less at some phases of the two clocks (``CYCLE read sampled 4 edges after its access
+edge, the first read 3``; ``SLOT write pulsed 5 edges ...``, then ``3 edges``). The interface
+specification allows exactly that, since it bounds the pulse cycle only between the access
+phase and ``apb_pready``. A cancel aimed at the cycle before the packet's header then came one
+edge late, found the header offered and had no effect, which the run had not predicted, and its
+later checks failed on the capture still in progress. The stream monitor saw no packet cut. This
+is a weakness of the bench's timing and stays listed. The zero-delay and SDF runs of the same
+netlist pass.
+
 Open items
 ----------
 
@@ -466,5 +523,7 @@ Open items
   for its random register values.
 * The latency check allows 8 edges with a spread of one, so it does not catch one extra
   synchronizer stage (tried on a copy of the RTL).
+* The cancel run fails in unit delay on the release 1.3 netlist, because it holds the APB
+  access timing that it measured once as fixed (Release 1.3 netlist, above).
 * The SDF from the timer gives the clear arc of each reset flip-flop an empty rise and a zero
   fall, so a reset assertion clears these registers with no cell delay in the SDF runs.

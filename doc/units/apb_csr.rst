@@ -61,9 +61,9 @@ Unit ports
 Every pulse (``cap_start``, ``cap_cancel``, ``fault_clear``, ``counter_clear``, ``frame_clear``,
 ``slot_we``, ``inject_valid``, ``bsel_coef_we``, ``pfb_coef_we``, ``pfb_coef_re``) is a registered
 one-cycle strobe in the cycle after ACCESS. ``cap_cancel`` follows COMMAND bit 4 and, like the
-other COMMAND bits, pulses only for a write that completes with OKAY. The data that goes with it (``slot_wdata``, ``inject_i``,
-``inject_q``, ``bsel_coef_addr``, ``bsel_coef_wdata``, ``pfb_coef_wdata``) comes straight from
-the local copy of the access. It is valid during the strobe and changes whenever any later
+other COMMAND bits, pulses only for a write that completes with OKAY. The data that goes with it
+(``slot_wdata``, ``inject_i``, ``inject_q``, ``bsel_coef_addr``, ``bsel_coef_wdata``,
+``pfb_coef_wdata``) comes straight from the local copy of the access. It is valid during the strobe and changes whenever any later
 access is taken, so units must use it only with its strobe.
 
 Configuration outputs change at the end of the ACCESS cycle of their write. The packed buses
@@ -127,8 +127,8 @@ pulse is counted. The resets are applied at their minimum lengths.
      - pass
    * - read and write
      - all ones, all zeros and random values in every RW register, read back and at the ports;
-       each COMMAND bit 0 to 4 alone and all five together; SLOT and INJECT_SAMPLE data; all band-select taps; prototype
-       coefficients across the address wrap
+       each COMMAND bit 0 to 4 alone and all five together; SLOT and INJECT_SAMPLE data; all
+       band-select taps; prototype coefficients across the address wrap
      - pass
    * - PSLVERR rules
      - every address of the first 2 KB not in the map and a sample above; a write to every
