@@ -288,12 +288,12 @@ run are in this folder.
      - 24 cells added (one an antenna load), 401 nets rerouted
      - eco-capture-cancel.rst
    * - r13: capture cancel ECO, register beside the decode (release 1.3 layout)
-     - __COMMIT__
+     - d70047d
      - sign-off
      - +0.136 (sign-off)
      - 0
      - +0.096 (ff, sign-off)
      - none
-     - 0 (router), DRC and LVS __DRC__
+     - 0 (router), DRC and LVS pass
      - 23 cells added, 378 nets rerouted
      - signoff-release-1.3.rst

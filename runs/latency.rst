@@ -491,8 +491,8 @@ elsewhere), and at ff 1,018 and 1,043 at first stages and none elsewhere.
 
 The cancel run was also given to the unit-delay and SDF simulations, which ``bench-netlist-all``
 does not do (``NETLIST_TEST=cancel NETLIST_SEEDS=6`` with the ECO's variables). With the routed
-delays at ss it passed (350 s; 2,696 timing misses at first stages and 3 elsewhere), at ff
-__CANCEL_FF__. In unit delay it failed with 16 errors. The run places each cancel from the ports,
+delays at ss it passed (350 s; 2,696 timing misses at first stages and 3 elsewhere), and at ff
+as well (367 s; 87 at first stages, none elsewhere). In unit delay it failed with 16 errors. The run places each cancel from the ports,
 with offsets that it measures at the start of the run and then holds fixed: a read samples its
 register 3 core edges after the first core edge past the APB edge that takes the access, and a
 write pulses 4 edges after it. In unit delay the synchronizer of the APB request took one edge
@@ -502,8 +502,8 @@ specification allows exactly that, since it bounds the pulse cycle only between 
 phase and ``apb_pready``. A cancel aimed at the cycle before the packet's header then came one
 edge late, found the header offered and had no effect, which the run had not predicted, and its
 later checks failed on the capture still in progress. The stream monitor saw no packet cut. This
-is a weakness of the bench's timing and stays listed. The zero-delay and SDF runs of the same
-netlist pass.
+is a weakness of the bench's timing and stays listed. The zero-delay run and both SDF runs of the
+same netlist pass.
 
 Open items
 ----------
