@@ -172,3 +172,48 @@ The sign-off of the sources was not timed alone with the cores it has in CI. The
 14 min 47 s in CI and 14 min 33 s alone, so the other lane slowed it by little. The testbench is
 still compiled twice, and synthesis runs twice (once for the layout, once for the proof's
 stages).
+
+Release 1.3
+-----------
+
+Release 1.3 put the capture cancel into CI: the unit tests and the sign-off of the sources
+(``lock,design,bench``) on the patched copy in the other lane, and in the layout lane the ECO on
+the routed layout, the sign-off's ``routing``, ``slack`` and ``frozen`` checks on the ECO's layout
+and both equivalence proofs against the patched RTL. ``.ci/run`` on a clean clone of commit
+d70047d, with an empty HOME, passed in 45 min 49 s (``make -j2 test: exit 0 after 2749 s``) on a
+machine where the netlist runs of release 1.3 were going on beside it. Its layouts gave the same
+final DEFs as the release runs: ``b09d3d58...`` for release 1.2 and ``6b445701...`` for the ECO.
+Times come from the files each target wrote.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane, targets
+     - CI run of d5e18dc (release 1.2)
+     - CI run of d70047d (release 1.3)
+   * - layout, synthesis to the routed database
+     - 4 min 1 s
+     - 5 min 12 s
+   * - layout, routed repair (the flow's ECO stage)
+     - 14 min 47 s
+     - 15 min 50 s
+   * - layout, finish and GDS
+     - 59 s
+     - 41 s
+   * - layout, ``layout-checks`` and ``equiv-final``
+     - 10 min 17 s
+     - 12 min 1 s
+   * - layout, capture cancel ECO (synthesis of the patched RTL, ECO, finish and GDS)
+     - \-
+     - 1 min 24 s, beside ``layout-checks``
+   * - layout, ``eco-layout-checks`` (routing 619 s, slack 427 s, frozen 229 s) and ``eco-equiv``
+     - \-
+     - 12 min 5 s
+   * - other lane, ``eco-unit`` and ``eco-sources`` after the bench
+     - \-
+     - 12 min 30 s
+
+The capture cancel added about 12 minutes to each lane, and CI now takes 46 minutes against the
+aim of 30. The ECO's sign-off subset is the longest part, its ``routing`` check above all. It
+stays in CI because the ECO reroutes nets beside untouched ones, and the whole sign-off of the
+ECO runs only in ``make signoff``.
