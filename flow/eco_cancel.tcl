@@ -336,6 +336,133 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
+# Timing of the changed cones on the sign-off's extraction (scripts/extract_rc.tcl, maximum RC
+# for the slow corner and minimum for the fast one): the D pins of the cleared registers and of the
+# new register for setup and hold, and the pins of the new cells for slew and load. A miss sizes
+# up the new cells on it within their family, and only their nets are routed again. No other cell
+# is touched.
+set project [file normalize [file join $::env(CONSTRAINTS_DIR) ..]]
+set kit [file dirname [lindex $::env(ADDITIONAL_LEFS) 0]]
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
+
+proc cone_extract {project kit} {
+    set base $::env(RESULTS_DIR)/5_5_cancel
+    write_def $base.def
+    foreach {scene corner} {slow ss fast ff} {
+        file delete -force ${base}_$scene.status
+        exec sh -c "DEF=$base.def CORNER=$corner KIT_DIR=$kit SPEF_OUT=${base}_$scene.spef \
+            openroad -exit -no_init -threads 1 $project/scripts/extract_rc.tcl > ${base}_$scene.log 2>&1; \
+            echo \$? > ${base}_$scene.status" &
+    }
+    foreach scene {slow fast} {
+        while {![file exists ${base}_$scene.status]} {
+            after 2000
+        }
+        set status [string trim [exec cat ${base}_$scene.status]]
+        if {$status ne "0"} {
+            error "ECO: extraction at $scene exited $status (${base}_$scene.log)"
+        }
+        read_spef -corner $scene ${base}_$scene.spef
+    }
+    file delete $base.def
+}
+
+set endpoints {}
+foreach name [concat $cleared [list {u_csr.cap_cancel$_DFF_PP0_}]] {
+    set pin [get_pins -quiet "[string map {[ \\[ ] \\]} $name]/D"]
+    if {$pin eq ""} {
+        error "ECO: no pin $name/D in the timer"
+    }
+    lappend endpoints $pin
+}
+set added_names [lmap inst $added { $inst getName }]
+
+proc cone_misses {endpoints added_names setup_margin report} {
+    set missed {}
+    set file [open $report w]
+    foreach pin $endpoints {
+        foreach {delay scene limit} [list max slow $setup_margin min fast 0.0] {
+            set path [lindex [find_timing_paths -to $pin -path_delay $delay -scene $scene] 0]
+            if {$path eq ""} {
+                error "ECO: no timing path to [get_full_name $pin]"
+            }
+            set slack [get_property $path slack]
+            puts $file [format "%-60s %-5s %-4s %8.3f" [get_full_name $pin] $scene $delay $slack]
+            if {$slack < $limit} {
+                foreach point [get_property $path points] {
+                    set inst [get_full_name [[get_property $point pin] instance]]
+                    if {$inst in $added_names && $inst ni $missed} {
+                        lappend missed $inst
+                    }
+                }
+            }
+        }
+    }
+    report_check_types -max_slew -max_capacitance -violators > $report.limits
+    set limits [open $report.limits]
+    foreach line [split [read $limits] \n] {
+        foreach name $added_names {
+            if {[string first "$name/" $line] >= 0 && $name ni $missed} {
+                lappend missed $name
+            }
+        }
+    }
+    close $limits
+    close $file
+    return $missed
+}
+
+cone_extract $project $kit
+set missed [cone_misses $endpoints $added_names $setup_margin $::env(REPORTS_DIR)/5_5_cancel_cones.rpt]
+set resized {}
+foreach name $missed {
+    set inst [$block findInst $name]
+    if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} [[$inst getMaster] getName] -> family size]} {
+        continue
+    }
+    foreach candidate {2 4 8 12 16} {
+        if {$candidate > $size && [$db findMaster ${family}_$candidate] ne "NULL"} {
+            $inst swapMaster [$db findMaster ${family}_$candidate]
+            lappend resized $inst
+            break
+        }
+    }
+}
+utl::info FLW 937 "ECO: [llength $missed] new cells on missed cone paths or limits, [llength $resized] sized up"
+if {[llength $resized]} {
+    remove_fillers
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $resized} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    global_route -start_incremental
+    foreach inst $resized {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK RESET SCAN} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    global_route -end_incremental
+    eco_route $drc_report
+    filler_placement $::env(FILL_CELLS)
+    check_placement
+    global_connect
+    cone_extract $project $kit
+    set missed [cone_misses $endpoints $added_names $setup_margin $::env(REPORTS_DIR)/5_5_cancel_cones_after.rpt]
+    if {[llength $missed]} {
+        error "ECO: the changed cones still miss after sizing ([join $missed {, }])"
+    }
+}
+
 set record [open $::env(REPORTS_DIR)/5_5_cancel_changes.rpt w]
 puts $record "cells added [llength $added]"
 foreach inst $added {

@@ -87,6 +87,17 @@ clock report on the ECO's layout gives the tree's figures after those moves.
 Timing
 ------
 
+The ECO script ends with the timing of the changed cones on the sign-off's extraction (maximum RC
+at ss, minimum at ff): setup and hold at the D pins of the 17 cleared registers and the new one,
+and slew and load on the pins of the new cells. A miss sizes up the new cells on it within their
+family and routes only their nets again; no other cell may change. On this layout nothing
+missed, so nothing was sized (worst setup of the cones +0.183 ns at ``u_axis_tx.count[2]``, worst
+hold +0.266 ns at ``u_csr.cap_cancel``), and the final DEF is the same with and without this
+stage. Run with a setup margin of 0.6 ns (``ECO_SETUP_MARGIN``) on a side variant, the stage
+sized up the one clear on a path under the margin, routed its nets again, found the path still
+under the margin and stopped the run with an error, as it should.
+
+
 Sign-off slack and limits, ``--only electrical,frozen,goals,slack,clocks`` on the ECO's layout,
 against the release 1.2 run:
 

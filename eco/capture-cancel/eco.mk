@@ -61,7 +61,8 @@ $(ECO_DIR)/changes.tsv: $(SYNTH_DIR)/done $(ECO_SYNTH_DIR)/done scripts/eco_chan
 # the new cells, incremental routing and fill), then the flow's finish and GDS for the eco variant
 # of the flow, which reads its 5_route.odb
 ECO_LAYOUT_INPUTS = $(STAMPS)/finish.done $(ECO_DIR)/changes.tsv $(RESULTS)/scan_chains.tsv \
-    flow/eco_cancel.tcl flow/config.mk flow/gds_pins.py tools/clock_routing.tcl tools/eco_routing.tcl \
+    flow/eco_cancel.tcl flow/config.mk flow/gds_pins.py scripts/extract_rc.tcl scripts/layout_views.tcl \
+    tools/clock_routing.tcl tools/eco_routing.tcl \
     tools/tools.mk tools/layout.mk
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco ECO_START_DB=../base/6_final.odb ECO_START_SDC=../base/6_final.sdc
 
