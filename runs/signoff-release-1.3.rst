@@ -3,28 +3,26 @@ Release 1.3 run
 
 ``make eco`` built the capture cancel ECO on the release 1.2 layout with the flow of commit
 d70047d (run r13, ``eco-capture-cancel.rst``). Its final DEF has the SHA-256
-``6b445701c03ce253e45ee93bc04f9ae1e365a69b23d08bb88fb8ce7651ab63d8``. The whole sign-off of the
-ECO's configuration ran on it with ``signoff run signoff/aisrx-eco.toml -j 10 --record`` in 39 min
-17 s (``signoff-release-1.3.txt``, figures in ``signoff.csv`` under ``aisrx-eco``): 29 checks
-passed, four were not applicable, and ``goals`` failed on one item, the ECO's own bound on
-rerouted nets.
+``6b445701c03ce253e45ee93bc04f9ae1e365a69b23d08bb88fb8ce7651ab63d8``, and CI's clean clone of
+d70047d rebuilt it byte for byte. The whole sign-off of the ECO's configuration ran on it with
+``signoff run signoff/aisrx-eco.toml -j 10 --record`` in 39 min 45 s (``signoff-release-1.3.txt``,
+figures in ``signoff.csv`` under ``aisrx-eco``): **SIGNOFF OPEN**, 29 checks passed, four were not
+applicable, and ``goals`` is open on one item, the ECO's own bound on rerouted nets, which
+``signoff/pending`` lists.
 
 .. code-block:: text
 
-   PASS  frozen       7 of 7 items passed, 516 s
-   PASS  slack        42 of 42 items passed, 436 s
-   PASS  clocks       40 of 40 items passed, 882 s
-   PASS  drc          3 of 3 items passed, 2339 s
-   FAIL  goals        8 of 9 items passed, 0 s
-           fail nets_rerouted: 378 (at most 48)
+   PASS  frozen       7 of 7 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       40 of 40 items passed
+   PASS  drc          3 of 3 items passed, 2365 s
+   OPEN  goals        8 of 9 items passed, 0 s
+           fail nets_rerouted: 378 (at most 48) [open: ...]
    figures: ... setup_slack_ns=0.1361 hold_slack_ns=0.095905 ...
-   SIGNOFF FAIL aisrx-eco (not signed off): 29 passed; failed: goals; not applicable: rebuilt, levels, faults, record
+   SIGNOFF OPEN aisrx-eco (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
 
-The row of ``signoff/pending`` that lists this item was written a minute after the run had
-started, and the verdict reads FAIL, not OPEN. A separate run of ``--only frozen,goals`` on the
-same layout, after the row was written, marks the item as open under it (``fail nets_rerouted:
-378 (at most 48) [open: ...]``). That run's own verdict is FAIL as well, since it measures no
-bench or outline figure for the other goals. The whole sign-off was not run again.
+An earlier whole run on the same layout (39 min 17 s) gave the same figures and read FAIL on
+that item, since the pending row was written a minute after it had started.
 
 The goal is the figure that the patch sets: 48 nets touched (``eco-capture-cancel.rst``). The
 router moved 330 more, and the three ways of routing the change that were tried all moved them
