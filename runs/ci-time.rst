@@ -217,3 +217,9 @@ The capture cancel added about 12 minutes to each lane, and CI now takes 46 minu
 aim of 30. The ECO's sign-off subset is the longest part, its ``routing`` check above all. It
 stays in CI because the ECO reroutes nets beside untouched ones, and the whole sign-off of the
 ECO runs only in ``make signoff``.
+
+The ECO script then gained its timing of the changed cones, which extracts the ECO's layout once
+more. ``.ci/run`` on a clean clone of commit 0904631, with that script, passed in 44 min 4 s
+(``make -j2 test: exit 0 after 2644 s``) with the machine otherwise idle, and rebuilt the same
+two final DEFs.
+
