@@ -1,12 +1,13 @@
-# Capture cancel ECO on the routed database of release 1.2. Reads the release's 6_final.odb and
-# writes 5_route.odb of the eco flow variant, from which the flow's finish writes the final views.
+# Capture cancel ECO on the routed database of release 1.2, its first step: the change and the new
+# cells' first places. Reads the release's 6_final.odb and writes 5_5_placed.odb and .def of the
+# eco flow variant; flow/eco_sites.py, flow/eco_route.tcl and flow/eco_finish.tcl go on from them
+# (eco/capture-cancel/eco.mk), and the flow's finish writes the final views.
 #
 # The change list (ECO_CHANGES) comes from the comparison of the release's synthesized netlist
 # with that of the patched RTL. Every register whose next state changed is one that the patch
 # clears on capture_cancel, so each gets an AND with the inverted cancel in front of its D pin.
 # The one new register, u_csr.cap_cancel, takes the term that the other COMMAND pulses share,
-# ANDed with access_wdata[4], and joins the nearest scan chain. No start cell moves, and the
-# nets of the new cells are routed again incrementally.
+# ANDed with access_wdata[4], and joins the nearest scan chain. No start cell moves.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_START_DB) $::env(ECO_START_SDC)
@@ -105,7 +106,6 @@ if {$new_registers ne [list {u_csr.cap_cancel$_DFF_PP0_}]} {
 utl::info FLW 930 "ECO: [llength $cleared] registers cleared on cancel, [llength $new_registers] new"
 
 remove_fillers
-global_route -start_incremental
 
 # The term write_ok & (address == COMMAND) is the input that the D drivers of the four COMMAND
 # pulses share. Each driver is a NOR of that term's inverse and a data bit's inverse.
@@ -135,14 +135,60 @@ if {[llength $shared] != 1} {
     error "ECO: the COMMAND pulses share [llength $shared] input nets ($shared), not one"
 }
 set command_write_n [$block findNet [lindex $shared 0]]
-set wdata4 [eco_pin_net [eco_inst {u_csr.access_wdata[4]$_DFF_P_}] Q]
+set wdata4_q [eco_pin_net [eco_inst {u_csr.access_wdata[4]$_DFF_P_}] Q]
 
-# The cancel term and the clears sit among the cleared registers. The decode and the new register
-# sit beside access_wdata[4], by the APB pins. The shared COMMAND term comes from the register
-# file's west side through two repeaters 0.85 mm apart, and a third repeater takes the register's
-# output 0.6 mm to the cancel term. Either decode input loaded with a wire across the die slowed
-# its own paths by 4 ns, one buf_8 for the 1.7 mm left 1.2 ns of slew at the far end, and with the
-# register beside the cancel term the decode and both wires in one cycle missed setup by 0.15 ns.
+# The decode and the new register sit beside cap_start, the first of the COMMAND pulses, where the
+# shared COMMAND term is local. access_wdata[4] reaches that part of the register file through a
+# chain of inverters and buffers from its register by the APB pins; the decode takes the copy of
+# it, in its own polarity, that has a pin nearest to cap_start. The register's output goes to the
+# cancel term among the cleared registers along the channel between the first two SRAM rows, which
+# needs no crossing of a row: a buf_16 drives it from the register, and a second buf_16 at the far
+# end gives the long wire a gate area that keeps it within the antenna rules. (Beside
+# access_wdata[4], by the APB pins, the decode needed the COMMAND term across the die and the
+# register's output had to cross an SRAM row, whose channels have no free track once every other
+# wire is held.)
+set anchor_inst [eco_inst {u_csr.cap_start$_DFF_PP0_}]
+lassign [eco_center $anchor_inst] anchor_x anchor_y
+
+proc eco_is_repeater {inst} {
+    return [regexp {^sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv)_[0-9]+$} [[$inst getMaster] getName]]
+}
+set wdata4 ""
+set best ""
+set seen {}
+set queue [list [list $wdata4_q 1]]
+while {[llength $queue]} {
+    set queue [lassign $queue item]
+    lassign $item net positive
+    if {[dict exists $seen [$net getName]]} {
+        continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        lassign [eco_center $inst] x y
+        set distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
+        if {$positive && ($best eq "" || $distance < $best)} {
+            set best $distance
+            set wdata4 $net
+        }
+        if {[eco_is_repeater $inst]} {
+            set out [[lindex [lmap t [$inst getITerms] { if {[$t isOutputSignal]} { set t } else continue }] 0] getNet]
+            if {$out ne "NULL"} {
+                set inverted [string match *inv_* [[$inst getMaster] getName]]
+                lappend queue [list $out [expr {$inverted ? !$positive : $positive}]]
+            }
+        }
+    }
+}
+if {$wdata4 eq ""} {
+    error "ECO: no copy of access_wdata[4] in its own polarity"
+}
+utl::info FLW 940 "ECO: the decode takes access_wdata\[4\] from [$wdata4 getName], a pin [expr {$best / double($dbu)}] um from cap_start"
+
 set sum_x 0.0
 set sum_y 0.0
 foreach name $cleared {
@@ -153,32 +199,12 @@ foreach name $cleared {
 set middle_x [expr {$sum_x / [llength $cleared]}]
 set middle_y [expr {$sum_y / [llength $cleared]}]
 
-set command_driver ""
-foreach iterm [$command_write_n getITerms] {
-    if {[$iterm isOutputSignal]} {
-        set command_driver [$iterm getInst]
-    }
-}
-if {$command_driver eq ""} {
-    error "ECO: the shared COMMAND term has no driver"
-}
-lassign [eco_center $command_driver] west_x west_y
-lassign [eco_center [eco_inst {u_csr.access_wdata[4]$_DFF_P_}]] east_x east_y
-
-set cap_cancel [eco_add sky130_fd_sc_hd__sdfrtp_1 {u_csr.cap_cancel$_DFF_PP0_} $east_x $east_y]
-set command_repeater [eco_add sky130_fd_sc_hd__buf_8 eco_command_repeater $west_x $west_y]
-# Halfway along the channel of access_wdata[4], since the straight midpoint lies in an SRAM
-set command_relay [eco_add sky130_fd_sc_hd__buf_8 eco_command_relay [expr {($west_x + $east_x) / 2}] $east_y]
-set cancel_decode [eco_add sky130_fd_sc_hd__nor2b_2 eco_cancel_decode $east_x $east_y]
-set cancel_repeater [eco_add sky130_fd_sc_hd__buf_8 eco_cancel_repeater $east_x $east_y]
-set command_near [eco_new_net eco_command_write_n_west]
-set command_far [eco_new_net eco_command_write_n]
+set cap_cancel [eco_add sky130_fd_sc_hd__sdfrtp_1 {u_csr.cap_cancel$_DFF_PP0_} $anchor_x $anchor_y]
+set cancel_decode [eco_add sky130_fd_sc_hd__nor2b_2 eco_cancel_decode $anchor_x $anchor_y]
+set cancel_driver [eco_add sky130_fd_sc_hd__buf_16 eco_cancel_driver $anchor_x $anchor_y]
+set cancel_receiver [eco_add sky130_fd_sc_hd__buf_16 eco_cancel_receiver $middle_x $middle_y]
 set cancel_d [eco_new_net eco_cancel_d]
-eco_connect $command_repeater A $command_write_n
-eco_connect $command_repeater X $command_near
-eco_connect $command_relay A $command_near
-eco_connect $command_relay X $command_far
-eco_connect $cancel_decode A $command_far
+eco_connect $cancel_decode A $command_write_n
 eco_connect $cancel_decode B_N $wdata4
 eco_connect $cancel_decode Y $cancel_d
 eco_connect $cap_cancel D $cancel_d
@@ -198,7 +224,7 @@ foreach inst [$block getInsts] {
         continue
     }
     lassign [eco_center $inst] x y
-    set distance [expr {abs($x - $east_x) + abs($y - $east_y)}]
+    set distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
     if {$nearest eq "" || $distance < $nearest} {
         set nearest $distance
         set neighbour $inst
@@ -230,7 +256,7 @@ for {set index 0} {$index + 1 < [llength $chain_rows]} {incr index} {
         continue
     }
     lassign [eco_center [eco_inst [string map {\\ {}} [lindex $row 3]]]] x y
-    set distance [expr {abs($x - $east_x) + abs($y - $east_y)}]
+    set distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
     if {$nearest eq "" || $distance < $nearest} {
         set nearest $distance
         set start_row $index
@@ -244,11 +270,14 @@ set successor [eco_inst [string map {\\ {}} [lindex $chain_rows [expr {$start_ro
 utl::info FLW 932 "ECO: scan chain [lindex $chain_rows $start_row 0] gets the new flop between [$predecessor getName] and [$successor getName]"
 set cancel_q [eco_new_net eco_cap_cancel_q]
 set cancel_far [eco_new_net eco_cap_cancel_far]
+set cancel_near [eco_new_net eco_cap_cancel_near]
 eco_connect $cap_cancel SCD [eco_pin_net $successor SCD]
 eco_connect $cap_cancel Q $cancel_q
 eco_connect $successor SCD $cancel_q
-eco_connect $cancel_repeater A $cancel_q
-eco_connect $cancel_repeater X $cancel_far
+eco_connect $cancel_driver A $cancel_q
+eco_connect $cancel_driver X $cancel_far
+eco_connect $cancel_receiver A $cancel_far
+eco_connect $cancel_receiver X $cancel_near
 
 # Cancel term: cap_cancel & cap_active & ~tvalid
 set cap_active [eco_inst {u_msg_buf.cap_active$_DFFE_PP0P_}]
@@ -256,7 +285,7 @@ set tvalid [eco_inst {u_msg_buf.u_axis_tx.tvalid$_DFFE_PP0P_}]
 set cancel_gate [eco_add sky130_fd_sc_hd__and3b_4 eco_capture_cancel $middle_x $middle_y]
 set cancel_net [eco_new_net eco_capture_cancel_net]
 eco_connect $cancel_gate A_N [eco_pin_net $tvalid Q]
-eco_connect $cancel_gate B $cancel_far
+eco_connect $cancel_gate B $cancel_near
 eco_connect $cancel_gate C [eco_pin_net $cap_active Q]
 eco_connect $cancel_gate X $cancel_net
 
@@ -307,174 +336,6 @@ foreach net $reroute {
         odb::dbWire_destroy [$net getWire]
     }
 }
-global_route -end_incremental
-source $::env(CLOCK_ROUTING_TCL)
-source $::env(ECO_ROUTING_TCL)
-
-set drc_report $::env(REPORTS_DIR)/5_5_cancel_drc.rpt
-proc eco_route {drc_report} {
-    for {set call 1} {$call <= 3} {incr call} {
-        detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-            -droute_end_iter 64 -verbose 1 -output_drc $drc_report
-        if {![file exists $drc_report] || [file size $drc_report] == 0} {
-            return
-        }
-        utl::warn FLW 931 "ECO route call $call left violations; routing again"
-    }
-    error "ECO: detailed routing left violations after three calls ($drc_report)"
-}
-eco_route $drc_report
-if {[check_antennas] > 0} {
-    repair_antennas -diode_only
-    eco_route $drc_report
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_5_cancel_antennas.log
-
-# Fill
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-# Timing of the changed cones on the sign-off's extraction (scripts/extract_rc.tcl, maximum RC
-# for the slow corner and minimum for the fast one): the D pins of the cleared registers and of the
-# new register for setup and hold, and the pins of the new cells for slew and load. A miss sizes
-# up the new cells on it within their family, and only their nets are routed again. No other cell
-# is touched.
-set project [file normalize [file join $::env(CONSTRAINTS_DIR) ..]]
-set kit [file dirname [lindex $::env(ADDITIONAL_LEFS) 0]]
-set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
-
-proc cone_extract {project kit} {
-    set base $::env(RESULTS_DIR)/5_5_cancel
-    write_def $base.def
-    foreach {scene corner} {slow ss fast ff} {
-        file delete -force ${base}_$scene.status
-        exec sh -c "DEF=$base.def CORNER=$corner KIT_DIR=$kit SPEF_OUT=${base}_$scene.spef \
-            openroad -exit -no_init -threads 1 $project/scripts/extract_rc.tcl > ${base}_$scene.log 2>&1; \
-            echo \$? > ${base}_$scene.status" &
-    }
-    foreach scene {slow fast} {
-        while {![file exists ${base}_$scene.status]} {
-            after 2000
-        }
-        set status [string trim [exec cat ${base}_$scene.status]]
-        if {$status ne "0"} {
-            error "ECO: extraction at $scene exited $status (${base}_$scene.log)"
-        }
-        read_spef -corner $scene ${base}_$scene.spef
-    }
-    file delete $base.def
-}
-
-set endpoints {}
-foreach name [concat $cleared [list {u_csr.cap_cancel$_DFF_PP0_}]] {
-    set pin [get_pins -quiet "[string map {[ \\[ ] \\]} $name]/D"]
-    if {$pin eq ""} {
-        error "ECO: no pin $name/D in the timer"
-    }
-    lappend endpoints $pin
-}
-set added_names [lmap inst $added { $inst getName }]
-
-proc cone_misses {endpoints added_names setup_margin report} {
-    set missed {}
-    set file [open $report w]
-    foreach pin $endpoints {
-        foreach {delay scene limit} [list max slow $setup_margin min fast 0.0] {
-            set path [lindex [find_timing_paths -to $pin -path_delay $delay -scene $scene] 0]
-            if {$path eq ""} {
-                error "ECO: no timing path to [get_full_name $pin]"
-            }
-            set slack [get_property $path slack]
-            puts $file [format "%-60s %-5s %-4s %8.3f" [get_full_name $pin] $scene $delay $slack]
-            if {$slack < $limit} {
-                foreach point [get_property $path points] {
-                    set inst [get_full_name [[get_property $point pin] instance]]
-                    if {$inst in $added_names && $inst ni $missed} {
-                        lappend missed $inst
-                    }
-                }
-            }
-        }
-    }
-    report_check_types -max_slew -max_capacitance -violators > $report.limits
-    set limits [open $report.limits]
-    foreach line [split [read $limits] \n] {
-        foreach name $added_names {
-            if {[string first "$name/" $line] >= 0 && $name ni $missed} {
-                lappend missed $name
-            }
-        }
-    }
-    close $limits
-    close $file
-    return $missed
-}
-
-cone_extract $project $kit
-set missed [cone_misses $endpoints $added_names $setup_margin $::env(REPORTS_DIR)/5_5_cancel_cones.rpt]
-set resized {}
-foreach name $missed {
-    set inst [$block findInst $name]
-    if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} [[$inst getMaster] getName] -> family size]} {
-        continue
-    }
-    foreach candidate {2 4 8 12 16} {
-        if {$candidate > $size && [$db findMaster ${family}_$candidate] ne "NULL"} {
-            $inst swapMaster [$db findMaster ${family}_$candidate]
-            lappend resized $inst
-            break
-        }
-    }
-}
-utl::info FLW 937 "ECO: [llength $missed] new cells on missed cone paths or limits, [llength $resized] sized up"
-if {[llength $resized]} {
-    remove_fillers
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $resized} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    global_route -start_incremental
-    foreach inst $resized {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK RESET SCAN} && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-    }
-    global_route -end_incremental
-    eco_route $drc_report
-    filler_placement $::env(FILL_CELLS)
-    check_placement
-    global_connect
-    cone_extract $project $kit
-    set missed [cone_misses $endpoints $added_names $setup_margin $::env(REPORTS_DIR)/5_5_cancel_cones_after.rpt]
-    if {[llength $missed]} {
-        error "ECO: the changed cones still miss after sizing ([join $missed {, }])"
-    }
-}
-
-set record [open $::env(REPORTS_DIR)/5_5_cancel_changes.rpt w]
-puts $record "cells added [llength $added]"
-foreach inst $added {
-    lassign [eco_center $inst] x y
-    puts $record [format "  %-32s %-28s %9.2f %9.2f" [$inst getName] [[$inst getMaster] getName] \
-        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-}
-puts $record "nets routed again [llength $reroute]"
-foreach net $reroute {
-    puts $record "  [$net getName] [$net getSigType]"
-}
-close $record
 
 # Scan chain list with the new flop
 set chains [open $::env(ECO_CHAINS_OUT) w]
@@ -497,5 +358,18 @@ foreach row $chain_rows {
 }
 close $chains
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-file copy -force $::env(RESULTS_DIR)/$::env(ECO_START_SDC) $::env(RESULTS_DIR)/5_route.sdc
+# The placed layout for flow/eco_sites.py, which moves the new cells to sites whose pins the
+# other nets' wires leave free, and for the routing among held wires (flow/eco_hold.py,
+# flow/eco_route.tcl); flow/eco_finish.tcl takes this database on from there.
+set names [open $::env(RESULTS_DIR)/5_5_reroute.txt w]
+foreach net $reroute {
+    puts $names [$net getName]
+}
+close $names
+set names [open $::env(RESULTS_DIR)/5_5_new_cells.txt w]
+foreach inst $added {
+    puts $names [$inst getName]
+}
+close $names
+write_def $::env(RESULTS_DIR)/5_5_placed.def
+orfs_write_db $::env(RESULTS_DIR)/5_5_placed.odb

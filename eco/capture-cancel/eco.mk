@@ -57,25 +57,55 @@ $(ECO_DIR)/changes.tsv: $(SYNTH_DIR)/done $(ECO_SYNTH_DIR)/done scripts/eco_chan
 	$(PYTHON) scripts/eco_changes.py $(SYNTH_DIR)/aisrx.v $(ECO_SYNTH_DIR)/aisrx.v $@.new
 	mv $@.new $@
 
-# The ECO on the final database of release 1.2 (flow/eco_cancel.tcl: the change, the placement of
-# the new cells, incremental routing and fill), then the flow's finish and GDS for the eco variant
-# of the flow, which reads its 5_route.odb
+# The ECO on the final database of release 1.2. flow/eco_cancel.tcl makes the change and gives the
+# new cells first places beside their loads; flow/eco_sites.py moves each to the nearest site whose
+# pins the other nets' wires leave free; flow/eco_hold.py holds every other net as special wiring
+# in a scratch layout, in which flow/eco_route.tcl routes the touched nets; flow/eco_finish.tcl
+# replays their wiring on the database, fills and times the changed cones. A miss there sizes up
+# the new cells on it and sends the list back to the sites, once. Then the flow's finish and GDS
+# for the eco variant of the flow, which reads its 5_route.odb.
 ECO_LAYOUT_INPUTS = $(STAMPS)/finish.done $(ECO_DIR)/changes.tsv $(RESULTS)/scan_chains.tsv \
-    flow/eco_cancel.tcl flow/config.mk flow/gds_pins.py scripts/extract_rc.tcl scripts/layout_views.tcl \
+    flow/eco_cancel.tcl flow/eco_sites.py flow/eco_hold.py flow/eco_route.tcl flow/eco_finish.tcl \
+    flow/config.mk flow/gds_pins.py scripts/extract_rc.tcl scripts/layout_views.tcl \
     tools/clock_routing.tcl tools/eco_routing.tcl \
     tools/tools.mk tools/layout.mk
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco ECO_START_DB=../base/6_final.odb ECO_START_SDC=../base/6_final.sdc
+ECO_REPORTS := $(FLOW_WORK)/reports/sky130hd/aisrx/eco
+ECO_TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+ECO_CELL_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef:$(KIT_DIR)/$(SRAM).lef
 
 $(STAMPS)/eco_cancel.key: FORCE $(STAMPS)/finish.done $(ECO_DIR)/changes.tsv
 	$(call content_key,$@,$(ECO_LAYOUT_INPUTS),)
 
 $(STAMPS)/eco_cancel.done: $(STAMPS)/eco_cancel.key
-	@rm -f $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/6_final.def
+	@rm -f $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/5_5_resize.txt
 	@start=$$(date +%s); \
 	    $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco_cancel.tcl) RUN_LOG_NAME_STEM=5_5_cancel \
 	    ECO_CHANGES=$(abspath $(ECO_DIR)/changes.tsv) ECO_CHAINS_IN=$(RESULTS)/scan_chains.tsv \
 	    ECO_CHAINS_OUT=$(ECO_RESULTS)/scan_chains.tsv > $(FLOW_WORK)/eco_cancel.log 2>&1 \
 	    || { grep -E "ERROR|Error" $(FLOW_WORK)/eco_cancel.log | tail -20; exit 1; }; \
+	    touch $(ECO_RESULTS)/5_5_resize.txt; \
+	    for round in 1 2; do \
+	        $(PYTHON) flow/eco_sites.py $(ECO_TECH_LEF) $(ECO_CELL_LEFS) $(ECO_RESULTS)/5_5_placed.def \
+	            $(ECO_RESULTS)/5_5_reroute.txt $(ECO_RESULTS)/5_5_new_cells.txt $(ECO_RESULTS)/5_5_resize.txt \
+	            $(ECO_RESULTS)/5_5_sites.txt $(ECO_RESULTS)/5_5_sited.def > $(FLOW_WORK)/eco_sites.log 2>&1 \
+	            || { tail -5 $(FLOW_WORK)/eco_sites.log; exit 1; }; \
+	        $(PYTHON) flow/eco_hold.py hold $(ECO_TECH_LEF) $(ECO_RESULTS)/5_5_sited.def \
+	            $(ECO_RESULTS)/5_5_reroute.txt $(ECO_RESULTS)/5_5_scratch.def || exit 1; \
+	        $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_5_route \
+	            > $(FLOW_WORK)/eco_route.log 2>&1 \
+	            || { grep -E "ERROR|Error" $(FLOW_WORK)/eco_route.log | tail -20; exit 1; }; \
+	        $(PYTHON) flow/eco_hold.py check $(ECO_TECH_LEF) $(ECO_REPORTS)/5_5_cancel_drc.rpt \
+	            $(ECO_RESULTS)/5_5_reroute.txt $(ECO_RESULTS)/5_5_sites.txt $(ECO_RESULTS)/5_5_sited.def \
+	            $(ECO_RESULTS)/5_5_scratch_routed.def \
+	            || exit 1; \
+	        $(PYTHON) flow/eco_hold.py wires $(ECO_RESULTS)/5_5_scratch_routed.def $(ECO_RESULTS)/5_5_reroute.txt \
+	            $(ECO_RESULTS)/5_5_wires.txt || exit 1; \
+	        $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco_finish.tcl) RUN_LOG_NAME_STEM=5_5_finish \
+	            ECO_ROUND=$$round ECO_CHANGES=$(abspath $(ECO_DIR)/changes.tsv) > $(FLOW_WORK)/eco_finish_step.log 2>&1 \
+	            || { grep -E "ERROR|Error" $(FLOW_WORK)/eco_finish_step.log | tail -20; exit 1; }; \
+	        test -f $(ECO_RESULTS)/5_route.odb && break; \
+	    done; \
 	    test -f $(ECO_RESULTS)/5_route.odb || { echo "ECO: no 5_route.odb written"; exit 1; }; \
 	    echo "capture cancel ECO: $$(( $$(date +%s) - start )) s" | tee $(FLOW_WORK)/eco_cancel.runtime
 	@start=$$(date +%s); \
