@@ -127,6 +127,20 @@ Release 1.3 added two scripts, and ``fail_once.mk`` runs each on a bad input too
      - the release 1.3 views against a copy without the slow Liberty view
      - every view compared, exit 0
      - ``NOT COMPARED: .../aisrx_ss_100C_1v60.lib is missing``, exit 1
+   * - ECO routing among held wiring (``flow/eco_hold.py check``)
+     - the router's report of the ECO's scratch layout with one met1 short added at the first
+       new cell, between a routed net and a held one (``fail-eco-hold-check``)
+     - ``0 violations on new wiring of the routed nets, 0 between held nets and wires that
+       routed nets kept, 46 among held nets alone``
+     - ``1 violations on new wiring of the routed nets``, exit 1
+
+The held-wiring check also failed once on a real fault, in a trial run of the ECO (commit
+9142999 has the script as it ended): the new register's RESET_B pin, whose met1 the site search
+did not yet weigh, lay over the via of a held net. The router reported a short between that net
+and the core reset net, and the first form of the check passed it as a meeting of held wires
+with wires that the reset net kept; the layout tool's extraction then refused the final layout
+(RCX-0577, one net touching the metal of another). The site search now keeps a cell's own met1
+off the held wires, and the check fails any violation at a new cell.
 
 The comparison was also run on hand-edited copies of the release 1.2 views while it was
 written: a moved pin shape, a dropped pin, changed antenna values, two lane pins swapped, an SDC

@@ -180,6 +180,25 @@ def scale_net(text, factor):
     return "\n".join(lines)
 
 
+# The router's violation report of the ECO's scratch layout with one short added on met1, at the
+# middle of the first new cell, between the first routed net and a held net
+def drc_add_short(args):
+    with open(args.report) as report:
+        text = report.read()
+    with open(args.sites) as sites:
+        words = sites.readline().split()
+    if len(words) != 7:
+        fail(f"unread first line of {args.sites}")
+    x = (int(words[1]) + int(words[5]) / 2) / 1000
+    y = (int(words[2]) + int(words[6]) / 2) / 1000
+    with open(args.reroute) as names:
+        routed = names.readline().split()[0]
+    text += (f"violation type: Short\n\tsrcs: net:{routed} net:{args.held}\n"
+             f"\tbbox = ({x - 0.1:.4f}, {y - 0.1:.4f}) - ({x + 0.1:.4f}, {y + 0.1:.4f}) on Layer met1\n")
+    with open(args.output, "w") as result:
+        result.write(text)
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -230,6 +249,14 @@ def main():
     command.add_argument("--pin", required=True)
     command.add_argument("--factor", type=float, required=True)
     command.set_defaults(run=spef_detour)
+
+    command = commands.add_parser("drc-add-short")
+    command.add_argument("report")
+    command.add_argument("sites")
+    command.add_argument("reroute")
+    command.add_argument("held")
+    command.add_argument("output")
+    command.set_defaults(run=drc_add_short)
 
     args = parser.parse_args()
     args.run(args)

@@ -21,7 +21,7 @@ BAD := $(PYTHON) tests/checks/bad_inputs.py
 
 FAIL_TESTS := fail-handoff-lef fail-handoff-sdc fail-handoff-reason fail-handoff-sta-source fail-handoff-sta-port \
     fail-lane-order fail-floorplan-config fail-floorplan-keepout fail-floorplan-scan-reach fail-gray-bus fail-clock-report \
-    fail-correlation fail-eco-changes fail-handoff-compare
+    fail-correlation fail-eco-changes fail-handoff-compare fail-eco-hold-check
 
 .PHONY: fail-once $(FAIL_TESTS) handoff-sta-run
 
@@ -143,3 +143,14 @@ fail-handoff-compare:
 	cp $(filter-out %aisrx_ss_100C_1v60.lib,$(wildcard $(HANDOFF)/*.lef $(HANDOFF)/*.lib $(HANDOFF)/*.sdc \
 	    $(HANDOFF)/*.csv $(HANDOFF)/*_blackbox.v)) $(FAIL_DIR)/handoff_compare/
 	$(call expect_failure,$@,$(PYTHON) scripts/handoff_compare.py $(HANDOFF) $(FAIL_DIR)/handoff_compare,NOT COMPARED)
+
+# ECO routing among held wiring: a short at a new cell added to the router's report of the
+# scratch layout, which must not pass as a fault of the held nets' special form
+ECO_RESULTS_DIR := $(FLOW_WORK)/results/sky130hd/aisrx/eco
+fail-eco-hold-check:
+	@mkdir -p $(FAIL_DIR)
+	$(BAD) drc-add-short $(FLOW_WORK)/reports/sky130hd/aisrx/eco/5_5_cancel_drc.rpt $(ECO_RESULTS_DIR)/5_5_sites.txt \
+	    $(ECO_RESULTS_DIR)/5_5_reroute.txt u_timebase._0248_ $(FAIL_DIR)/eco_hold_drc.rpt
+	$(call expect_failure,$@,$(PYTHON) flow/eco_hold.py check $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	    $(FAIL_DIR)/eco_hold_drc.rpt $(ECO_RESULTS_DIR)/5_5_reroute.txt $(ECO_RESULTS_DIR)/5_5_sites.txt \
+	    $(ECO_RESULTS_DIR)/5_5_sited.def $(ECO_RESULTS_DIR)/5_5_scratch_routed.def,[1-9][0-9]* violations on new wiring)
