@@ -19,9 +19,10 @@ Release 1.3
 
 Release 1.3 adds the capture cancel, COMMAND bit 4 (interface specification, sections Register
 map and Capture cancel). Release 1.2 ignored that bit on write, so firmware that leaves it at 0
-sees no change. The block is the layout of release 1.2 with 23 cells added by a functional ECO
-(``runs/eco-capture-cancel.rst``), and ``make handoff`` now writes the views from that layout.
-``scripts/handoff_compare.py`` compared them with the views of release 1.2:
+sees no change. The block is the layout of release 1.2 with 22 cells added by a functional ECO
+(``runs/eco-capture-cancel.rst``), which rewired only the 47 nets that the change touches, and
+``make handoff`` now writes the views from that layout. ``scripts/handoff_compare.py`` compared
+them with the views of release 1.2 (hand-off folder of commit 9142999's layout):
 
 .. list-table::
    :header-rows: 1
@@ -30,20 +31,23 @@ sees no change. The block is the layout of release 1.2 with 23 cells added by a 
    * - View
      - Change from release 1.2
    * - LEF
-     - Same size, same 230 pins with the same shapes and antenna data, same obstructions on li1
-       to met5. Only the nwell and pwell shapes differ, where the new cells sit.
+     - Same size, same 230 pins with the same shapes and antenna data, same obstructions on li1,
+       met1, met2 and met5. On met3 and met4 the obstructions along the south edge reach 1 to
+       2.4 um closer to the die's edge between x = 1582 and 2243 um, where the ECO's long wire
+       runs 1 to 5 um inside the edge; the nwell and pwell shapes differ where the new cells sit.
    * - Pin order
      - Same (``lane_pins.csv``, 60 lane pins).
    * - SDC
      - One line in each mode: the ``core_clk`` reference register of the port budgets is now
-       ``u_pfb.u_mac.low_q[2][17]`` (was ``u_pfb.u_mac.nibble_q[2][2][18]``), the register
+       ``u_pfb.u_mac.digit[2][0][1]`` (was ``u_pfb.u_mac.nibble_q[2][2][18]``), the register
        nearest the mean clock arrival on this layout.
    * - Liberty
      - Same 240 pins and the same 460 arcs at every corner, no pin capacitance changed by more
-       than 1%, and cell area +230 um2 (+0.004%). The largest change is the setup constraint of
-       ``m_axis_tready`` at ss, up to 0.263 ns (0.133 to 0.396 ns in the corner of the table),
-       since ``tready`` now passes a clear gate on its way into ``tvalid``. At tt and ff no value
-       moved by more than 0.051 ns.
+       than 1%, and cell area +235 um2 (+0.004%). The largest change is the setup constraint of
+       ``m_axis_tready`` at ss, up to 0.398 ns (0.133 to 0.532 ns in the corner of the table),
+       since ``tready`` now passes a clear gate on its way into ``tvalid``. At tt no value moved
+       by more than 0.116 ns, and at ff by more than 0.065 ns (the clock-to-output of
+       ``m_axis_tvalid``).
    * - Black-box view
      - Same.
 

@@ -297,3 +297,43 @@ run are in this folder.
      - 0 (router), DRC and LVS pass
      - 23 cells added, 378 nets rerouted
      - signoff-release-1.3.rst
+   * - e5: ECO among held wiring, new cells at their first places
+     - 9142999 with the cells beside their loads
+     - scratch routing stopped (DRT-0073)
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 23 pins without access
+     - 23 cells
+     - eco-capture-cancel.rst
+   * - e6: held wiring, sites with free pin access, decode by the APB pins
+     - 9142999 with that arrangement
+     - routed, finish stopped
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 0 on routed nets; antenna ratio 13,554 against 3,313
+     - 23 cells, 3.8 mm detour of the register's output
+     - eco-capture-cancel.rst
+   * - e7: held wiring, decode beside ``cap_start``, strict pin test
+     - 9142999 with that test
+     - routed, cone timing
+     - -0.239 (cones, ``count[2]``)
+     - 1 endpoint
+     - +0.307 (cones)
+     - none
+     - 0 on routed nets
+     - 22 cells, clears up to 57 um away
+     - eco-capture-cancel.rst
+   * - e8: held wiring, site cost on the wire to small nets
+     - 9142999 without the cell's met1 test
+     - finish stopped (RCX-0577)
+     - +0.047 (cones)
+     - 0
+     - +0.307 (cones)
+     - none
+     - short at the new register's RESET_B
+     - 22 cells
+     - eco-capture-cancel.rst

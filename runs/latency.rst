@@ -452,58 +452,59 @@ Release 1.3 netlist
 -------------------
 
 The README's latency figures for release 1.3 come from the final netlist of the capture cancel
-ECO (run r13, ``6_final.v`` MD5 ``d2cda712046eca850df588956c2a3bff``, final DEF SHA-256
-``6b445701...``), with the patched bench and the SPEF that ``make eco-checks`` extracted from
-that DEF:
+ECO as routed among held wiring (commit 9142999, ``6_final.v`` MD5
+``5a159f540940202fbc5d401c5b777e75``, final DEF SHA-256 ``b35874bb...``), with the patched bench
+and the SPEF that ``make eco-checks`` extracted from that DEF:
 
 .. code-block:: sh
 
    make eco-bench-netlist-all
 
-All 17 runs passed in 46 min 30 s, the Verilator build (826 s on four threads) included. The
+All 17 runs passed in 49 min 8 s, the Verilator build (909 s on four threads) included. The
 eleventh bench run, ``test=cancel``, is among the zero-delay runs.
 
 .. code-block:: text
 
    Run                   Seed  Alignments  Latency histogram (edges: count)  Time   Result
-   unit latency          4     37          5: 35, 6: 2                       8 s    PASS
-   unit latency          5     37          5: 35, 6: 2                       7 s    PASS
-   sdf_ss latency        4     37          4: 1, 5: 36                       227 s  PASS
-   sdf_ss latency        5     37          4: 1, 5: 36                       203 s  PASS
-   sdf_ff latency        4     37          5: 37                             194 s  PASS
-   sdf_ff latency        5     37          4: 1, 5: 36                       196 s  PASS
-   verilator workload    1     2           5: 2                              218 s  PASS
-   verilator ingress     1     35          5: 35                             49 s   PASS
-   verilator ingress     2     35          5: 35                             46 s   PASS
-   verilator ingress     3     35          5: 35                             50 s   PASS
-   verilator latency     4     37          5: 37                             95 s   PASS
-   verilator latency     5     37          5: 37                             85 s   PASS
-   verilator correction  1     1           5: 1                              33 s   PASS
-   verilator inject      1     1           5: 1                              99 s   PASS
-   verilator resets      1     14          5: 14                             80 s   PASS
-   verilator errors      1     2           5: 2                              26 s   PASS
-   verilator cancel      6     6           5: 6                              132 s  PASS
+   unit latency          4     37          5: 35, 6: 2                       9 s    PASS
+   unit latency          5     37          5: 35, 6: 2                       10 s   PASS
+   sdf_ss latency        4     37          4: 1, 5: 36                       300 s  PASS
+   sdf_ss latency        5     37          4: 1, 5: 36                       249 s  PASS
+   sdf_ff latency        4     37          5: 37                             231 s  PASS
+   sdf_ff latency        5     37          4: 1, 5: 36                       175 s  PASS
+   verilator workload    1     2           5: 2                              225 s  PASS
+   verilator ingress     1     35          5: 35                             47 s   PASS
+   verilator ingress     2     35          5: 35                             45 s   PASS
+   verilator ingress     3     35          5: 35                             46 s   PASS
+   verilator latency     4     37          5: 37                             90 s   PASS
+   verilator latency     5     37          5: 37                             98 s   PASS
+   verilator correction  1     1           5: 1                              38 s   PASS
+   verilator inject      1     1           5: 1                              103 s  PASS
+   verilator resets      1     14          5: 14                             84 s   PASS
+   verilator errors      1     2           5: 2                              31 s   PASS
+   verilator cancel      6     6           5: 6                              147 s  PASS
    17 passed, 0 failed
 
-The histograms equal those of release 1.2. The timing checks after the first microsecond found
-at ss the same counts as on release 1.2 (5,810 and 4,759 at synchronizer first stages, 13 and 7
-elsewhere), and at ff 1,018 and 1,043 at first stages and none elsewhere.
+The histograms equal those of release 1.2 and of the first release 1.3 layout (run r13). The
+timing checks after the first microsecond found at ss the same counts as on release 1.2 (5,810
+and 4,759 at synchronizer first stages, 13 and 7 elsewhere), and at ff 1,019 and 1,043 at first
+stages and none elsewhere.
 
 The cancel run was also given to the unit-delay and SDF simulations, which ``bench-netlist-all``
 does not do (``NETLIST_TEST=cancel NETLIST_SEEDS=6`` with the ECO's variables). With the routed
-delays at ss it passed (350 s; 2,696 timing misses at first stages and 3 elsewhere), and at ff
-as well (367 s; 87 at first stages, none elsewhere). In unit delay it failed with 16 errors. The run places each cancel from the ports,
-with offsets that it measures at the start of the run and then holds fixed: a read samples its
-register 3 core edges after the first core edge past the APB edge that takes the access, and a
-write pulses 4 edges after it. In unit delay the synchronizer of the APB request took one edge
-more or less at some phases of the two clocks (``CYCLE read sampled 4 edges after its access
-edge, the first read 3``; ``SLOT write pulsed 5 edges ...``, then ``3 edges``). The interface
-specification allows exactly that, since it bounds the pulse cycle only between the access
-phase and ``apb_pready``. A cancel aimed at the cycle before the packet's header then came one
-edge late, found the header offered and had no effect, which the run had not predicted, and its
-later checks failed on the capture still in progress. The stream monitor saw no packet cut. This
-is a weakness of the bench's timing and stays listed. The zero-delay run and both SDF runs of the
-same netlist pass.
+delays at ss it passed (351 s; 2,696 timing misses at first stages and 3 elsewhere, as on r13),
+and at ff as well (373 s; 87 at first stages, none elsewhere). In unit delay it failed with 16 errors, as on r13. The run places each
+cancel from the ports, with offsets that it measures at the start of the run and then holds
+fixed: a read samples its register 3 core edges after the first core edge past the APB edge that
+takes the access, and a write pulses 4 edges after it. In unit delay the synchronizer of the APB
+request took one edge more or less at some phases of the two clocks (on both netlists: ``CYCLE read
+sampled 4 edges after its access edge, the first read 3``; ``SLOT write pulsed 5 edges ...``,
+then ``3 edges``). The interface specification allows exactly that, since it bounds the pulse
+cycle only between the access phase and ``apb_pready``. A cancel aimed at the cycle before the
+packet's header then came one edge late, found the header offered and had no effect, which the
+run had not predicted, and its later checks failed on the capture still in progress. The stream
+monitor saw no packet cut. This is a weakness of the bench's timing and stays listed. The
+zero-delay run and the SDF runs of the same netlist pass.
 
 Open items
 ----------
