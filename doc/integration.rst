@@ -684,14 +684,10 @@ them is dont_touch, so no repair can load the pin beyond its 27.56 fF limit.
 What is not closed
 ------------------
 
-Release 1.3 is not signed off. Its sign-off passes every check on the ECO's layout, slack,
-electrical, DRC and LVS included, with +0.136 ns of setup at ss in the functional mode and
-+0.096 ns of hold at ff. One of the ECO's own goals is missed: the router moved the wires of 330
-nets that the change does not touch, so 378 nets were rerouted against the 48 of the patch
-(``runs/eco-capture-cancel.rst``). Those moves change no cell, and the clock report on the layout
-reads the same figures as in release 1.2. Release 1.2 stays the signed-off release, and
-``make handoff`` writes its views when ``HANDOFF_RESULTS`` and ``HANDOFF_STAMP`` name its layout,
-as ``flow/handoff.mk`` describes.
+Release 1.3 is signed off on the ECO's layout (``runs/signoff-release-1.3.rst``, run r13b),
+with +0.133 ns of setup at ss in the functional mode and +0.096 ns of hold at ff. Release 1.2
+stays buildable beside it, and ``make handoff`` writes its views when ``HANDOFF_RESULTS`` and
+``HANDOFF_STAMP`` name its layout, as ``flow/handoff.mk`` describes.
 
 For the hand-off, this remains open:
 

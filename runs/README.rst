@@ -337,3 +337,13 @@ run are in this folder.
      - short at the new register's RESET_B
      - 22 cells
      - eco-capture-cancel.rst
+   * - r13b: ECO among held wiring, decode beside ``cap_start`` (release 1.3 layout)
+     - 9142999, then 4b98803 (``make signoff`` on a clean clone)
+     - sign-off
+     - +0.133 (sign-off)
+     - 0
+     - +0.096 (ff, sign-off)
+     - none
+     - 0 (router), DRC and LVS pass
+     - 22 cells added, 47 nets rerouted
+     - signoff-release-1.3.rst
