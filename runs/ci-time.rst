@@ -223,3 +223,10 @@ more. ``.ci/run`` on a clean clone of commit 0904631, with that script, passed i
 (``make -j2 test: exit 0 after 2644 s``) with the machine otherwise idle, and rebuilt the same
 two final DEFs.
 
+
+The ECO then moved to routing among held wiring (four steps in place of one, the routing in a
+scratch layout and the wiring replayed). ``.ci/run`` on a clean clone of commit d278ba1, with an
+empty HOME and the machine otherwise idle, passed in 40 min 44 s (``make -j2 test: exit 0 after
+2444 s``), with the ECO's routing, slack and frozen checks passing on its layout, and rebuilt both
+final DEFs byte for byte (``b09d3d58...`` and ``b35874bb...``). CI stays above the aim of 30
+minutes.

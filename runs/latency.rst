@@ -493,7 +493,8 @@ stages and none elsewhere.
 The cancel run was also given to the unit-delay and SDF simulations, which ``bench-netlist-all``
 does not do (``NETLIST_TEST=cancel NETLIST_SEEDS=6`` with the ECO's variables). With the routed
 delays at ss it passed (351 s; 2,696 timing misses at first stages and 3 elsewhere, as on r13),
-and at ff as well (373 s; 87 at first stages, none elsewhere). In unit delay it failed with 16 errors, as on r13. The run places each
+and at ff as well (373 s; 87 at first stages, none elsewhere). In unit delay it failed with 16
+errors, as on r13. The run places each
 cancel from the ports, with offsets that it measures at the start of the run and then holds
 fixed: a read samples its register 3 core edges after the first core edge past the APB edge that
 takes the access, and a write pulses 4 edges after it. In unit delay the synchronizer of the APB
