@@ -2,8 +2,9 @@
 #
 # make test       what CI runs: model and unit tests, the bench, sign-off of the sources,
 #                 the flow through routing with its checks, and equivalence
-# make -j2 test   the same in two lanes: the layout chain on the flow's 8 threads, and the other
-#                 checks one at a time beside it on up to 4
+# make -j3 test   the same in lanes: the layout chain on the flow's 8 threads, the other checks one
+#                 at a time beside it on up to 4, and once release 1.2 is routed, the capture
+#                 cancel ECO and its layout checks beside the release 1.2 layout checks
 # make signoff    every stage from a clean checkout, then the whole sign-off of release 1.2 and
 #                 of the capture cancel ECO (release 1.3), with the project's checks on both layouts
 # make eco        the capture cancel ECO on the routed database of release 1.2
@@ -65,11 +66,14 @@ layout-checks: finish
 test: layout-checks layout equiv-final eco-layout-checks eco-equiv model-test unit early check-floorplan \
     signoff-sources bench eco-unit eco-sources equiv-synth
 
-# Lanes of make -j2 test. The layout chain comes first in the list, so it starts at once. The other
+# Lanes of make -j3 test. The layout chain comes first in the list, so it starts at once. The other
 # checks follow each other, with the builds behind them, so that each lane holds one job slot.
 # The sign-off of the sources runs many simulations at once, so it comes during the ECO, which
-# leaves most cores idle, ahead of the routed layout's own sign-off run. The order holds only with
-# test as a goal, so that make bench alone does not wait for the unit tests.
+# leaves most cores idle, ahead of the routed layout's own sign-off run. The third slot takes the
+# synthesis of the patched RTL early, and once release 1.2 is finished, the capture cancel ECO and
+# its sign-off subset, beside the release 1.2 subset: the two read different layouts and write to
+# folders of their own. The order holds only with test as a goal, so that make bench alone does
+# not wait for the unit tests.
 ifneq ($(filter test,$(or $(MAKECMDGOALS),test)),)
 unit: | model-test
 early: | unit
@@ -81,7 +85,6 @@ eco-sources: | eco-unit
 $(EQUIV_DIR)/synth/aisrx.v $(EQUIV_DIR)/in/ref.v: | eco-sources
 equiv-synth: | synth
 equiv-final: | finish equiv-synth
-eco-layout-checks: | layout-checks
 eco-equiv: | eco-layout-checks equiv-final
 endif
 
