@@ -347,3 +347,13 @@ run are in this folder.
      - 0 (router), DRC and LVS pass
      - 22 cells added, 47 nets rerouted
      - signoff-release-1.3.rst
+   * - CI on a clean clone (``.ci/run``, ``make -j3 test``), 34 min 11 s
+     - 9408ee2
+     - sign-off subsets of both routed layouts
+     - +0.133 (release 1.2), +0.133 (ECO)
+     - 0
+     - +0.096 (ff, both)
+     - as r12b and r13b
+     - 0 (router)
+     - same final DEFs as r12b and r13b
+     - ci-time.rst

@@ -230,3 +230,55 @@ empty HOME and the machine otherwise idle, passed in 40 min 44 s (``make -j2 tes
 2444 s``), with the ECO's routing, slack and frozen checks passing on its layout, and rebuilt both
 final DEFs byte for byte (``b09d3d58...`` and ``b35874bb...``). CI stays above the aim of 30
 minutes.
+
+Three job slots
+---------------
+
+In the run of d278ba1 the layout lane ran the release 1.2 layout checks (10 min 21 s) and only
+then the capture cancel ECO and its own checks (about 12 min), although both need only the
+finished release 1.2 layout and write to folders of their own. ``make -j3`` with the order
+between the two subsets taken out (commit 9408ee2) lets a third job slot run the ECO and its
+checks beside the release 1.2 checks; the other lane keeps its one slot, and the synthesis of the
+patched RTL now runs in the third slot at the start, beside the release synthesis.
+
+``.ci/run`` on a clean clone of commit 9408ee2, with an empty HOME and the machine otherwise idle,
+passed in 34 min 11 s (``make -j3 test: exit 0 after 2051 s``) and rebuilt both final DEFs byte
+for byte (``b09d3d58...`` and ``b35874bb...``). Memory in use, sampled every 15 s, peaked at
+33.5 GB of 47 while both sign-off subsets and the other lane's ``eco-sources`` ran together.
+Times come from the files each target wrote, counted from the start of the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Targets
+     - CI run of d278ba1 (two slots)
+     - CI run of 9408ee2 (three slots)
+   * - layout, synthesis to the routed database
+     - 4 min 3 s (sum of the stage times in the log)
+     - 5 min 10 s
+   * - layout, routed repair (the flow's ECO stage)
+     - 13 min 41 s
+     - 15 min 16 s
+   * - layout, finish and GDS
+     - 29 s
+     - 40 s, done at 21 min 6 s
+   * - release 1.2 layout checks (``layout-checks``)
+     - 10 min 21 s
+     - 9 min 49 s, done at 30 min 55 s
+   * - capture cancel ECO, finish and GDS
+     - 2 min 59 s, after the release 1.2 checks
+     - 3 min 19 s, beside them, done at 24 min 25 s
+   * - ``eco-layout-checks``
+     - about 8 min 40 s
+     - 8 min 32 s, done at 32 min 57 s
+   * - ``eco-equiv``, end of the run
+     - 40 min 44 s
+     - 34 min 11 s
+   * - other lane, from model tests to ``eco-sources``
+     - not taken
+     - done at 28 min 3 s
+
+The layout lane still sets the time: 21 minutes to the finished release 1.2 layout, of which the
+routed repair takes 15 and cannot change without changing the signed-off layout of release 1.2.
+CI stays 4 minutes above the aim of 30. The ECO stage stays in CI, with its equivalence proof and
+the sign-off's ``routing``, ``slack`` and ``frozen`` checks on its layout.
