@@ -461,8 +461,8 @@ saturate at their maximum value.
      - RW
      - 0x63600000
      - [31:0] frequency word, f = FCW x 409.6 MHz / 2^32, one channel per 2^18. The reset value
-       centres the band at 159.0 MHz. 0x65400000 (162.0 MHz) gives AIS 1 and 2 the most alias
-       rejection (channel plan in the specification)
+       centres the band at 159.0 MHz. 0x65400000 (162.0 MHz) puts AIS 1 and 2 at channels -1
+       and +1, well inside the band that the halfbands protect (channel plan in the specification)
    * - 0x0104
      - BSEL_TAPS
      - RO
@@ -543,7 +543,10 @@ saturate at their maximum value.
 A dash in the reset column means the value follows the units from reset on. The RO status
 registers read the units' outputs in the core cycle in which the read is performed (the ACCESS
 cycle of the handshake, see Concurrent requests). Every band-select tap resets to zero, so the
-filter passes nothing until its taps are written.
+filter passes nothing until its taps are written. Firmware should load the set in
+``model/band_taps.hex``, which keeps the band-select images of channels -97 to +97 at least
+43.4 dB down (channel plan in the specification). The testbench loads a Blackman-windowed sinc
+(``tests/cases/band_taps.hex``) instead, which keeps them only 8.6 dB down.
 
 Signed 16-bit fields read back with bits [31:16] zero.
 

@@ -166,7 +166,8 @@ The band-select filter sets the rejection of every channel from -119 to +119, 8.
 same recipe at 64 taps (``--blackman 64``) keeps these images 25.1 to 38.0 dB down, so most of the
 loss came with the cut from 64 to 28 taps. The taps are registers, so a set designed for these
 image bands instead of a windowed sinc can be loaded without an RTL change, and the script rates
-it with ``--taps``. The first halfband keeps its images at least 53.7 dB down in every channel.
+it with ``--taps``. Such a set is given below under Band-select taps for the image bands. The
+first halfband keeps its images at least 53.7 dB down in every channel.
 
 The second halfband keeps its images at least 52 dB down in channels -96 to +96 and at least
 50.9 dB down in -97 to +97. The images of the outer 5.5 kHz of channel 97 fall just below 0.31
@@ -186,6 +187,115 @@ NCO_FCW = 0x65400000 (162.0 MHz) puts AIS 1 at channel -1 (CHAN_SEL 255) and AIS
 images at 136.44 and 187.56 MHz. Their second-halfband images are 58.9 dB down and their
 first-halfband images 55.0 dB. The script tries every placement of the pair on the channel grid,
 and this one is the best for the loaded taps. With the 64-tap sinc the same setting gives 37.9 dB.
+
+Band-select taps for the image bands
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The set that firmware should load into BSEL_COEF is ``model/band_taps.hex``, written by
+``python3 model/tools/band_taps.py``. It is designed for channels -97 to +97, the range that the
+second halfband already protects by at least 50.9 dB. The passband runs from 0 to 2.4375 MHz
+(97.5 channels, so the whole of channel 97 is inside), and a stop band of the same half-width
+sits at every multiple of 25.6 MHz up to 204.8 MHz. These stop bands hold every frequency that
+the decimation by 16 folds onto the passband. The option ``--channels`` designs for another range.
+
+The 28 taps are symmetric. We fit them by weighted least squares on 200 points per band and
+reweight every point by its error for 200 iterations (Lawson's method), which approaches equal
+ripple. The passband gets a tenth of the stop-band weight, so the fit lets its level sink below
+one (to about 0.94) until the passband error, largest where the gain is lowest, matches the
+stop-band ripple. The result then minimizes the worst stop-band gain relative to the lowest
+passband gain, which is the quantity that the rejection measures.
+
+The taps are scaled so that their magnitudes sum to exactly 32,768, so the worst-case gain is one.
+Every tap of this set is positive (405 to 2,014), so the tap sum is also 32,768 and the DC gain is
+one. The gain falls by 0.25 dB toward the passband edge, against 0.09 dB for the loaded sinc.
+Rounding to 16 bits costs 0.06 dB of rejection (43.44 dB before, 43.38 dB after).
+
+The mixer output never exceeds 32,767 in magnitude, so with a worst-case gain of one the
+band-select output cannot saturate. The windowed sinc has a worst-case gain of 32,770 / 32,768
+and saturates when the mixer output is 32,766 or more at every tap (32,767 gives 32,769 before
+saturation). Only a constant mixer output within 2 LSB of full scale does that, so the
+difference does not matter in practice.
+
+``python3 model/tools/channel_plan.py --taps model/band_taps.hex`` gives the table below.
+
+.. list-table:: Worst rejection in dB with the taps of model/band_taps.hex
+   :header-rows: 1
+
+   * - Channels, either sign
+     - Whole chain
+     - Band select
+     - First halfband
+     - Second halfband
+   * - 0 to 32
+     - 43.7
+     - 43.7
+     - 60.0
+     - 56.1
+   * - 33 to 64
+     - 43.5
+     - 43.5
+     - 58.6
+     - 53.3
+   * - 65 to 96
+     - 43.5
+     - 43.5
+     - 57.4
+     - 52.9
+   * - 97
+     - 43.4
+     - 43.4
+     - 64.2
+     - 51.2
+   * - 98 to 104
+     - 28.9
+     - 41.1
+     - 65.8
+     - 28.9
+   * - 105 to 112
+     - 16.5
+     - 38.8
+     - 59.0
+     - 16.5
+   * - 113 to 118
+     - 9.6
+     - 37.3
+     - 56.5
+     - 9.6
+   * - 119 to 121
+     - 6.4
+     - 36.6
+     - 56.1
+     - 6.4
+   * - 122 to 125
+     - 2.4
+     - 35.8
+     - 56.1
+     - 2.4
+   * - 126 to 128
+     - -0.5
+     - 35.1
+     - 56.5
+     - -0.5
+
+In channels -97 to +97 the band-select images are now 43.4 to 43.7 dB down, and they set the
+rejection of the whole chain there. Beyond channel 97 the second halfband's transition band
+limits every channel as it does with the sinc, while the band-select images stay at least
+35.1 dB down up to the band edge. The halfband columns differ a little from those of the sinc,
+because the band-select gain at the halfband images changes with the taps.
+
+With the reset NCO the AIS channels are still limited by the second halfband. Channel +119 gets
+8.5 dB (band select 37.1 dB) and channel +121 gets 6.4 dB. At NCO_FCW = 0x65400000 both AIS
+channels get 43.7 dB, limited by the band-select images at 136.36 and 187.64 MHz, and their
+halfband images are 60.0 dB down. For this set the script's search prefers 0x65900000
+(162.5 MHz, AIS at channels -21 and -19, CHAN_SEL 235 and 237), which gives both 44.1 dB. The
+difference is 0.4 dB, so 0x65400000 remains a good setting.
+
+The unit test ``model/tests/test_band_taps.py`` regenerates the file and compares it byte for
+byte. It requires at least 43.0 dB of band-select rejection in channels -97 to +97 and at least
+43.5 dB for both AIS channels at 0x65400000, and it finds the gains of tones sent through the
+bit-exact band-select and halfband models within 0.1 dB of the computed ones. It also drives the
+bit-exact band-select model with the worst-case pattern at 32,767 and finds no saturation. The
+same checks on the windowed sinc must miss the rejection floor and saturate.
 
 Clocks and resets
 -----------------
