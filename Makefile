@@ -72,8 +72,9 @@ test: layout-checks layout equiv-final eco-layout-checks eco-equiv model-test un
 # leaves most cores idle, ahead of the routed layout's own sign-off run. The third slot takes the
 # synthesis of the patched RTL early, and once release 1.2 is finished, the capture cancel ECO and
 # its sign-off subset, beside the release 1.2 subset: the two read different layouts and write to
-# folders of their own. The order holds only with test as a goal, so that make bench alone does
-# not wait for the unit tests.
+# folders of their own. The equivalence proofs follow the other lane, in its slot, once it has
+# ended. The order holds only with test as a goal, so that make bench alone does not wait for the
+# unit tests.
 ifneq ($(filter test,$(or $(MAKECMDGOALS),test)),)
 unit: | model-test
 early: | unit
@@ -85,7 +86,7 @@ eco-sources: | eco-unit
 $(EQUIV_DIR)/synth/aisrx.v $(EQUIV_DIR)/in/ref.v: | eco-sources
 equiv-synth: | synth
 equiv-final: | finish equiv-synth
-eco-equiv: | eco-layout-checks equiv-final
+eco-equiv: | eco-sources equiv-final
 endif
 
 # Whole sign-off of release 1.2 and of the capture cancel ECO (release 1.3), each followed by the
