@@ -295,7 +295,9 @@ byte. It requires at least 43.0 dB of band-select rejection in channels -97 to +
 43.5 dB for both AIS channels at 0x65400000, and it finds the gains of tones sent through the
 bit-exact band-select and halfband models within 0.1 dB of the computed ones. It also drives the
 bit-exact band-select model with the worst-case pattern at 32,767 and finds no saturation. The
-same checks on the windowed sinc must miss the rejection floor and saturate.
+same checks on the windowed sinc must miss the rejection floor and saturate. The band-select
+unit test loads this set into the RTL and compares its first 200 outputs with the model bit for
+bit, before a random set is loaded for the next 200.
 
 Clocks and resets
 -----------------

@@ -25,6 +25,16 @@ def random_taps(rng, count):
     return taps
 
 
+def read_taps(path):
+    taps = []
+    for line in open(path):
+        line = line.strip()
+        if line and not line.startswith("//"):
+            value = int(line, 16)
+            taps.append(value - (1 << 16) if value & 0x8000 else value)
+    return taps
+
+
 def random_vectors(rng, count, taps):
     """Segments of random amplitude, and full-scale runs that follow the tap signs."""
     vectors = []
@@ -65,12 +75,17 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--vectors", type=int, default=1600)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--first-taps", metavar="HEX", help="load this set first instead of random taps")
     args = parser.parse_args()
     rng = random.Random(args.seed * 1000 + args.taps)
     os.makedirs(args.out, exist_ok=True)
 
     # two coefficient sets, the second loaded at a block boundary mid-stream
     first_taps = random_taps(rng, args.taps)
+    if args.first_taps:
+        first_taps = read_taps(args.first_taps)
+        if len(first_taps) != args.taps:
+            parser.error("{} holds {} taps, not {}".format(args.first_taps, len(first_taps), args.taps))
     second_taps = random_taps(rng, args.taps)
     split = 4 * (args.vectors // 8)
     vectors = random_vectors(rng, split, first_taps) + random_vectors(rng, args.vectors - split, second_taps)
