@@ -21,7 +21,7 @@ ECO_FINAL_NETLIST := $(ECO_RESULTS)/6_final.v
 # Patched copy of the sources, whose design.json names the copy. The unit tests run inside it and
 # reach the project's scripts from there.
 ECO_SOURCE_FILES = $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.f tb/*.mk tb/models/*.v model/aisrx/*.py model/tests/*.py \
-    tests/unit/*/* tests/cases/* scripts/*.py scripts/*.tcl)) design.json $(ECO_PATCHES)
+    model/tools/*.py model/*.hex tests/unit/*/* tests/cases/* scripts/*.py scripts/*.tcl)) design.json $(ECO_PATCHES)
 
 $(ECO_DIR)/src.key: FORCE
 	$(call content_key,$@,$(ECO_SOURCE_FILES),)
