@@ -347,8 +347,38 @@ run are in this folder.
      - 0 (router), DRC and LVS pass
      - 22 cells added, 47 nets rerouted
      - signoff-release-1.3.rst
+   * - r13c: one ``make signoff`` on a clean clone (release 1.3 layout, rebuilt)
+     - 391c287
+     - sign-off, 1 h 56 min
+     - +0.133 (sign-off)
+     - 0
+     - +0.096 (ff, sign-off)
+     - none
+     - 0 (router), DRC and LVS pass
+     - same final DEFs as r12b and r13b
+     - signoff-release-1.3.rst
    * - CI on a clean clone (``.ci/run``, ``make -j3 test``), 34 min 11 s
      - 9408ee2
+     - sign-off subsets of both routed layouts
+     - +0.133 (release 1.2), +0.133 (ECO)
+     - 0
+     - +0.096 (ff, both)
+     - as r12b and r13b
+     - 0 (router)
+     - same final DEFs as r12b and r13b
+     - ci-time.rst
+   * - CI on a clean clone (``.ci/run``, ``make -j3 test``, proofs in the other lane's slot), 31 min 35 s
+     - 4f0bc71
+     - sign-off subsets of both routed layouts
+     - +0.133 (release 1.2), +0.133 (ECO)
+     - 0
+     - +0.096 (ff, both)
+     - as r12b and r13b
+     - 0 (router)
+     - same final DEFs as r12b and r13b
+     - ci-time.rst
+   * - CI on a clean clone (``.ci/run``, ``make -j3 test``, proofs in the other lane's slot), 36 min 44 s
+     - 391c287
      - sign-off subsets of both routed layouts
      - +0.133 (release 1.2), +0.133 (ECO)
      - 0

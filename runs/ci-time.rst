@@ -282,3 +282,85 @@ The layout lane still sets the time: 21 minutes to the finished release 1.2 layo
 routed repair takes 15 and cannot change without changing the signed-off layout of release 1.2.
 CI stays 4 minutes above the aim of 30. The ECO stage stays in CI, with its equivalence proof and
 the sign-off's ``routing``, ``slack`` and ``frozen`` checks on its layout.
+
+Proofs in the other lane's slot
+-------------------------------
+
+In the run of 9408ee2 the capture cancel ECO's equivalence proof waited for the ECO's layout
+checks and ended the run 1 min 14 s after them, although the other lane's slot had been free for
+five minutes. The proofs read only the netlists, so both now follow the other lane in its slot
+(commit 4f0bc71), beside the two sign-off subsets.
+
+``.ci/run`` on a clean clone of commit 4f0bc71, with an empty HOME and the machine otherwise
+idle, passed in 31 min 35 s (``make -j3 test: exit 0 after 1895 s``) and rebuilt both final DEFs
+byte for byte (``b09d3d58...`` and ``b35874bb...``). Memory in use peaked at 34.2 GB of 47.
+Times come from the files each target wrote, counted from the start of the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Targets
+     - CI run of 9408ee2
+     - CI run of 4f0bc71
+   * - release 1.2 final DEF written (synthesis, layout, routed repair of 14 min 29 s)
+     - 21 min 6 s
+     - 18 min 48 s
+   * - capture cancel ECO, finish and GDS
+     - done at 24 min 25 s
+     - done at 22 min 18 s
+   * - other lane, from model tests to ``eco-sources``
+     - done at 28 min 3 s
+     - done at 26 min 38 s
+   * - ``equiv-synth`` and ``equiv-final``
+     - beside the layout
+     - done at 28 min 4 s
+   * - ``eco-equiv``
+     - 32 min 57 s to 34 min 11 s
+     - done at 29 min 31 s
+   * - release 1.2 layout checks (``layout-checks``)
+     - done at 30 min 55 s
+     - done at 29 min 40 s
+   * - ``eco-layout-checks``, end of the run
+     - done at 32 min 57 s
+     - done at 31 min 33 s
+
+Both proofs passed as before. The change removes the 1 min 14 s that the ECO's proof took after
+the ECO's layout checks. The rest of the 2 min 36 s gained is not the change's: the release 1.2
+layout was written 2 min 18 s earlier on this run (the routed repair took 14 min 29 s against
+15 min 16 s), while the ECO's layout checks took 43 s longer (9 min 15 s against 8 min 32 s, with
+``routing`` the longest of the three at 550 s). Those checks now end the run, and CI stays about
+a minute and a half above the aim of 30 minutes.
+
+The last CI run of this arrangement, on a clean clone of commit 391c287 (the recommended
+band-select taps and their unit test added, which put one more unit test into each lane), passed
+in 36 min 44 s (``make -j3 test: exit 0 after 2204 s``) with the same two final DEFs and a memory
+peak of 34.3 GB. Nothing else ran on the machine, yet every stage was slower than in the run of
+4f0bc71: synthesis to the routed database took 5 min 41 s against 4 min 16 s, the routed repair
+17 min 0 s against 14 min 29 s, and the ECO's layout checks 10 min 7 s against 9 min 15 s. The
+new unit test adds about 10 s. CI time on this machine therefore varies by about five minutes
+from run to run, and the aim of 30 minutes was met in neither run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Targets, done at
+     - CI run of 4f0bc71
+     - CI run of 391c287
+   * - release 1.2 final DEF
+     - 18 min 48 s
+     - 22 min 45 s
+   * - capture cancel ECO, finish and GDS
+     - 22 min 18 s
+     - 26 min 35 s
+   * - other lane, to ``eco-sources``
+     - 26 min 38 s
+     - 31 min 2 s
+   * - ``eco-equiv``
+     - 29 min 31 s
+     - 34 min 9 s
+   * - ``layout-checks``
+     - 29 min 40 s
+     - 34 min 31 s
+   * - ``eco-layout-checks``, end of the run
+     - 31 min 33 s
+     - 36 min 42 s

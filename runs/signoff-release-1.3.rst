@@ -1,6 +1,33 @@
 Release 1.3 run
 ===============
 
+Run r13c
+--------
+
+Run r13b needed two ``make signoff`` runs, the second in the same clone with the layouts reused,
+because the first still found the pending row of run r13. Run r13c is one ``make signoff`` on a
+clean clone of commit 391c287, with an empty HOME: it built both layouts from nothing, ran the
+whole sign-off of each configuration and the project's checks on each layout, and ended with
+exit 0 after 1 h 56 min 23 s (``signoff-r13c.txt``). The commits since r13b change the CI lanes,
+add the recommended band-select taps with their model and unit tests, and change the documents.
+None of them reaches the layout, and both final DEFs came out byte for byte as in r13b
+(``b09d3d58...`` and ``b35874bb...``).
+
+.. code-block:: text
+
+   SIGNOFF PASS aisrx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS aisrx-eco: 31 passed; not applicable: rebuilt, levels, faults
+   make checks: clock report, Gray-bus report, scan shift (21 chains), four-state reset, equivalence: pass
+   make eco-checks: clock report, Gray-bus report, scan shift (21 chains), four-state reset, equivalence: pass
+
+The figures equal those of r13b: setup +0.133 ns at ss (+0.13312 release 1.2, +0.13295 ECO),
+hold +0.096 ns at ff, 222.7 mW, ``core_clk`` skew 0.556 ns and insertion 4.151 ns at ss on the
+ECO's layout. The ECO's goals read 22 cells added (at most 24), 47 nets rerouted (at most 48) and
+none removed, resized or moved, and its frozen check found no change but the clock pin that
+``frozen.except`` allows. Mutants: 29 of 30 caught in all and 18 of 20 in control, in both
+configurations, with survivor 27 as before. ``signoff/pending`` is empty, and memory in use
+peaked at 31.7 GB of 47.
+
 Run r13b
 --------
 
