@@ -126,7 +126,8 @@
       "+test=correction",
       "+test=inject",
       "+test=resets",
-      "+test=errors"
+      "+test=errors",
+      "+test=bandtaps"
     ]
   },
   "spec": "doc/specification.rst",

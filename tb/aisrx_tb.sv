@@ -2050,32 +2050,40 @@ module aisrx_tb;
     end
   endtask
 
-  // Band-select taps and prototype coefficients, loaded while the filter bank is off
+  // Band-select taps and prototype coefficients, loaded while the filter bank is off. With no
+  // prototype name only the taps are loaded.
   logic [15:0] band_taps [BAND_TAPS];
   logic [15:0] prototype [4096];
 
-  task automatic load_filters(string prototype_name);
-    logic [31:0] rdata;
-    $readmemh("tests/cases/band_taps.hex", band_taps);
-    $readmemh({"tests/cases/", prototype_name}, prototype);
+  task automatic load_filters(string taps_name, string prototype_name);
+    bit with_prototype;
+    with_prototype = prototype_name != "";
+    $readmemh({"tests/cases/", taps_name}, band_taps);
     for (int tap = 0; tap < BAND_TAPS; tap++) begin
       apb_write(16'(REG_BSEL_COEF + 4 * tap), {16'h0, band_taps[tap]});
     end
-    apb_write(REG_PFB_COEF_ADDR, 32'h0);
-    for (int index = 0; index < 4096; index++) begin
-      apb_write(REG_PFB_COEF_DATA, {16'h0, prototype[index]});
+    if (with_prototype) begin
+      $readmemh({"tests/cases/", prototype_name}, prototype);
+      apb_write(REG_PFB_COEF_ADDR, 32'h0);
+      for (int index = 0; index < 4096; index++) begin
+        apb_write(REG_PFB_COEF_DATA, {16'h0, prototype[index]});
+      end
+      apb_expect(REG_PFB_COEF_ADDR, 32'h0, 32'hFFF, "PFB_COEF_ADDR after 4096 writes");
     end
 
-    // Spot checks of both memories, and the address that wrapped to zero
-    apb_expect(REG_PFB_COEF_ADDR, 32'h0, 32'hFFF, "PFB_COEF_ADDR after 4096 writes");
+    // Spot checks of both memories
     for (int check = 0; check < 4; check++) begin
       int index;
       int tap;
-      index = random_range(0, 4095);
+      if (with_prototype) begin
+        index = random_range(0, 4095);
+      end
       tap = random_range(0, BAND_TAPS - 1);
-      apb_write(REG_PFB_COEF_ADDR, 32'(index));
-      apb_expect(REG_PFB_COEF_DATA, {16'h0, prototype[index]}, 32'hFFFF, "prototype read-back");
-      apb_expect(REG_PFB_COEF_ADDR, 32'((index + 1) % 4096), 32'hFFF, "PFB_COEF_ADDR after a read");
+      if (with_prototype) begin
+        apb_write(REG_PFB_COEF_ADDR, 32'(index));
+        apb_expect(REG_PFB_COEF_DATA, {16'h0, prototype[index]}, 32'hFFFF, "prototype read-back");
+        apb_expect(REG_PFB_COEF_ADDR, 32'((index + 1) % 4096), 32'hFFF, "PFB_COEF_ADDR after a read");
+      end
       apb_expect(16'(REG_BSEL_COEF + 4 * tap), {16'h0, band_taps[tap]}, 32'hFFFF, "band-select tap read-back");
     end
   endtask
@@ -2189,7 +2197,7 @@ module aisrx_tb;
     // The lane clocks stop while the coefficients load. The lanes carry nothing then, and their
     // edges would take most of the simulation time.
     lanes_held = 1'b1;
-    load_filters("prototype.hex");
+    load_filters("band_taps.hex", "prototype.hex");
     lanes_held = 1'b0;
     lanes_random_phase();
     apb_write(REG_EST_STEP, 32'hBCC);
@@ -2314,6 +2322,37 @@ module aisrx_tb;
       fail("GAIN_EST[1] moved with EST_EN off");
     end
     expect_ingress_clean("correction", 1);
+  endtask
+
+  // Band-select taps run
+
+  // The firmware taps of model/band_taps.hex with AIS at channels -1 and +1, checked from the mixer
+  // to the second halfband. The filter bank stays off, which saves the 4096 prototype writes.
+  localparam logic [31:0] BANDTAPS_FCW = 32'h65400000;
+
+  task automatic test_bandtaps();
+    int skew [4];
+    logic [31:0] words [$];
+    bit received;
+
+    set_watchdog(1500);
+    load_signal("bandtaps");
+    random_skew(skew);
+    bring_up_quiet(skew);
+    lanes_drift(1, 1500);
+    load_filters("bandtaps_taps.hex", "");
+    apb_write(REG_NCO_FCW, BANDTAPS_FCW);
+    apb_expect(REG_NCO_FCW, BANDTAPS_FCW, 32'hFFFFFFFF, "NCO_FCW");
+    apb_write(REG_EST_STEP, 32'hBCC);
+    apb_write(REG_CTRL, 32'(1 << CTRL_EST_EN));
+    start_lanes(skew);
+
+    ready_percent = 70;
+    for (int tap = 2; tap <= 5; tap++) begin
+      capture_against_window(tap, $sformatf("bandtaps_tap%0d.hex", tap),
+                             $sformatf("band-select taps, tap %0d", tap), words, received);
+    end
+    expect_ingress_clean("band-select taps", 1);
   endtask
 
   function automatic int absolute(int value);
@@ -2787,6 +2826,7 @@ module aisrx_tb;
       "resets": test_resets();
       "latency": test_latency();
       "errors": test_errors();
+      "bandtaps": test_bandtaps();
       default: fail({"unknown run ", test_name});
     endcase
     if (latency_count > 0) begin

@@ -10,8 +10,10 @@ import numpy as np
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
+sys.path.insert(0, os.path.join(ROOT, "model", "tools"))
 
 from aisrx import ais_signal, chain, fft256, gmsk_demod, hdlc, msg_buf  # noqa: E402
+from channel_plan import read_taps  # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases")
 
@@ -257,6 +259,70 @@ def correction():
     return result.estimates[CORRECTION_FREEZE]
 
 
+# Band-select taps for firmware
+
+BANDTAPS_SOURCE = os.path.join(ROOT, "model", "band_taps.hex")
+BANDTAPS_VECTORS = 20000
+BANDTAPS_PLAN = {2: 1000, 3: 2500, 4: 5500, 5: 10500}
+BANDTAPS_FCW = 0x65400000       # 162.0 MHz, AIS 1 and 2 at channels -1 and +1
+BANDTAPS_AIS = (-1, 1)
+BANDTAPS_IMAGES = ((6, 1), (-21, -1))   # channel, multiple of 25.6 MHz
+BANDTAPS_FLOOR_DB = 40.0
+
+# The mixer output reaches 97% of full scale, but a real tone mixes down at half its level, so the
+# band-select output peaks near a third of full scale. With these taps it cannot saturate at all.
+BANDTAPS_AIS_AMPLITUDE = 700
+BANDTAPS_IMAGE_AMPLITUDE = 300
+
+IMAGE_STEP = 1 << 28            # 25.6 MHz, the band-select output rate
+
+
+def channel_levels(samples, channels):
+    """Amplitude of each channel-centre tone in second-halfband samples, a multiple of 256 of them."""
+    values = np.array([complex(i, q) for i, q in samples])
+    time = np.arange(len(values))
+    return [abs(np.mean(values * np.exp(-2j * np.pi * channel * time / CHANNELS))) for channel in channels]
+
+
+def bandtaps():
+    """The taps of model/band_taps.hex at NCO_FCW = 0x65400000, with a tone at each AIS channel centre,
+    one in a band-select image band on either side and the workload's noise and lane mismatch, and
+    estimation on. At the second halfband the images must stay BANDTAPS_FLOOR_DB under the AIS tones,
+    both as they are and scaled to equal input levels."""
+    taps = read_taps(BANDTAPS_SOURCE, BAND_TAPS)
+    write_words("bandtaps_taps.hex", [value & 0xFFFF for value in taps],
+                "Band-select taps for firmware, a copy of model/band_taps.hex, {} of them.".format(BAND_TAPS),
+                width=4)
+
+    tones = [((BANDTAPS_FCW + channel * CHANNEL_STEP) & 0xFFFFFFFF, BANDTAPS_AIS_AMPLITUDE, 0)
+             for channel in BANDTAPS_AIS]
+    for number, (channel, image) in enumerate(BANDTAPS_IMAGES):
+        assert abs(channel) <= 97 and channel not in BANDTAPS_AIS, channel
+        tones.append(((BANDTAPS_FCW + channel * CHANNEL_STEP + image * IMAGE_STEP) & 0xFFFFFFFF,
+                      BANDTAPS_IMAGE_AMPLITUDE, (number + 1) << 29))
+    params = signal_params(tones=tones, noise_bits=3, offsets=(3, -2, 0, 1), gains=(0x4000, 0x4040, 0x3FC0, 0x4010),
+                           skews=(0, 300, -200, 100))
+    write_words("bandtaps_signal.hex", params, "Test signal of the band-select taps run.")
+    settings = chain.Settings(taps, fcw=BANDTAPS_FCW, est_enable=1, est_step=0xBCC)
+    result = chain.run(vectors(params, BANDTAPS_VECTORS), settings)
+    for tap, plan in BANDTAPS_PLAN.items():
+        first, count = window_of(tap, plan)
+        write_window("bandtaps_tap{}.hex".format(tap), result, tap, plan, first, count,
+                     "Band-select taps run, tap {} from item {}.".format(tap, first))
+
+    # Rejection over the 512 samples from the planned start of the tap 5 capture
+    start = BANDTAPS_PLAN[5] // 16
+    channels = list(BANDTAPS_AIS) + [channel for channel, _ in BANDTAPS_IMAGES]
+    levels = channel_levels(result.halfband2[start:start + CAPTURE_WORDS], channels)
+    wanted = min(levels[:len(BANDTAPS_AIS)])
+    lift = 20 * math.log10(BANDTAPS_AIS_AMPLITUDE / BANDTAPS_IMAGE_AMPLITUDE)
+    for (channel, _), level in zip(BANDTAPS_IMAGES, levels[len(BANDTAPS_AIS):]):
+        under = 20 * math.log10(wanted / level)
+        assert under - lift >= BANDTAPS_FLOOR_DB and under >= BANDTAPS_FLOOR_DB, (channel, under, under - lift)
+        print("band-select taps: image at channel {:+d} is {:.1f} dB under the AIS tones at tap 5, "
+              "{:.1f} dB at equal input levels".format(channel, under, under - lift))
+
+
 # Injected messages
 
 INJECT_CONTEXTS = 16
@@ -354,6 +420,7 @@ def main():
     final = correction()
     print("correction estimates at the freeze:", final)
     inject()
+    bandtaps()
 
 
 if __name__ == "__main__":

@@ -1,19 +1,19 @@
 diff --git a/design.json b/design.json
-index c44ca8d..cff069e 100644
+index 0a09488..e0b323d 100644
 --- a/design.json
 +++ b/design.json
-@@ -126,7 +126,8 @@
-       "+test=correction",
+@@ -127,7 +127,8 @@
        "+test=inject",
        "+test=resets",
--      "+test=errors"
-+      "+test=errors",
+       "+test=errors",
+-      "+test=bandtaps"
++      "+test=bandtaps",
 +      "+test=cancel +seed=6"
      ]
    },
    "spec": "doc/specification.rst",
 diff --git a/tb/aisrx_tb.sv b/tb/aisrx_tb.sv
-index 2560d24..dc72e04 100644
+index 11a1bc4..33b1d4a 100644
 --- a/tb/aisrx_tb.sv
 +++ b/tb/aisrx_tb.sv
 @@ -55,6 +55,7 @@ module aisrx_tb;
@@ -90,7 +90,7 @@ index 2560d24..dc72e04 100644
    task automatic stream_flush();
      stream_words.delete();
      packet_lengths.delete();
-@@ -2751,6 +2797,621 @@ module aisrx_tb;
+@@ -2790,6 +2836,621 @@ module aisrx_tb;
      held_check("error run", -1, '0, 1'b0);
    endtask
  
@@ -712,10 +712,10 @@ index 2560d24..dc72e04 100644
    // Main
  
    initial begin
-@@ -2787,6 +3448,7 @@ module aisrx_tb;
-       "resets": test_resets();
+@@ -2827,6 +3488,7 @@ module aisrx_tb;
        "latency": test_latency();
        "errors": test_errors();
+       "bandtaps": test_bandtaps();
 +      "cancel": test_cancel();
        default: fail({"unknown run ", test_name});
      endcase
