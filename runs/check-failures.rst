@@ -148,6 +148,30 @@ line changed, a timing arc dropped, a table value raised by 5% and a cut-off LEF
 difference or as NOT COMPARED, and an unchanged copy read the same in every view. Those copies
 are not kept in the repository.
 
+The bench run ``test=bandtaps`` and its vector generator were each given a bad input once, on
+copies of the case files and the model's taps of commit ca41e7e, with the bench of that commit.
+These runs are not in ``fail_once.mk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 24 30
+
+   * - Check
+     - Bad input
+     - On the good input
+     - On the bad input
+   * - bench run ``test=bandtaps``
+     - ``tests/cases/bandtaps_taps.hex`` with tap 13 raised by one LSB (0x07de to 0x07df), the
+       model windows unchanged
+     - ``BENCH PASS``, 512 words equal at each of taps 2 to 5
+     - ``BENCH FAIL 12 errors``: tap 2 still equal, then 173, 197 and 200 of 512 words differ at
+       taps 3, 4 and 5 (first at tap 3: ``word 5 is 0x206a0032, model 0x20690032``)
+   * - rejection check in ``tests/gen_cases.py``
+     - the windowed sinc in place of ``model/band_taps.hex``
+     - images of channels +6 and -21 about 51 dB under the AIS tones at tap 5
+     - stops on its assertion: the channel +6 image 18.2 dB under the AIS tones (10.9 dB at equal
+       input levels), against 40
+
 Notes
 -----
 
