@@ -490,6 +490,16 @@ timing checks after the first microsecond found at ss the same counts as on rele
 and 4,759 at synchronizer first stages, 13 and 7 elsewhere), and at ff 1,019 and 1,043 at first
 stages and none elsewhere.
 
+With the bench run ``test=bandtaps`` added (commit ca41e7e), ``make eco-bench-netlist-all`` ran
+again on the same netlist (MD5 ``5a159f54...``) and passed all 18 runs (exit 0 after 2,878 s,
+the Verilator build 891 s on four threads, beside a ``make signoff`` on the same machine). The
+histograms and the timing-check counts of the other runs equal those above, and the new run
+passed in zero delay in 47 s with one alignment of 5 edges. The same run also passed in unit
+delay (6 s) and with the routed delays at ss (300 s) and ff (243 s), where the timing checks
+after the first microsecond found 2,184 and 437 misses at synchronizer first stages and none
+elsewhere (``NETLIST_TEST=bandtaps NETLIST_SEEDS=1`` with the ECO's variables). The release 1.2
+netlist was not given the new run.
+
 The cancel run was also given to the unit-delay and SDF simulations, which ``bench-netlist-all``
 does not do (``NETLIST_TEST=cancel NETLIST_SEEDS=6`` with the ECO's variables). With the routed
 delays at ss it passed (351 s; 2,696 timing misses at first stages and 3 elsewhere, as on r13),
