@@ -387,3 +387,13 @@ run are in this folder.
      - 0 (router)
      - same final DEFs as r12b and r13b
      - ci-time.rst
+   * - r13d: one ``make signoff`` on a clean clone, bench run ``test=bandtaps`` added (release 1.3 layout, rebuilt)
+     - ca41e7e
+     - sign-off, 2 h 4 min
+     - +0.133 (sign-off)
+     - 0
+     - +0.096 (ff, sign-off)
+     - none
+     - 0 (router), DRC and LVS pass
+     - same final DEFs as r12b, r13b and r13c
+     - signoff-release-1.3.rst

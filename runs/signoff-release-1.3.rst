@@ -1,6 +1,36 @@
 Release 1.3 run
 ===============
 
+Run r13d
+--------
+
+Commit ca41e7e added the bench run ``test=bandtaps`` (the firmware band-select taps from the
+mixer to the second halfband), which changes the bench, gatesim, coverage and mutants checks of
+both configurations. Run r13d is one ``make signoff`` on a clean clone of that commit. It built
+both layouts from nothing, ran the whole sign-off of each configuration and the project's checks
+on each layout, and ended with exit 0 after 2 h 3 min 53 s (``signoff-r13d.txt``). HOME was not
+emptied for this run, as it was for r13c. Both final DEFs came out byte for byte as in r13c
+(``b09d3d58...`` and ``b35874bb...``).
+
+.. code-block:: text
+
+   SIGNOFF PASS aisrx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS aisrx-eco: 31 passed; not applicable: rebuilt, levels, faults
+   PASS  bench        20 of 20 items passed (aisrx-eco: 12 runs; aisrx: 19 items, 11 runs)
+   PASS  gatesim      24 of 24 items passed (aisrx-eco; aisrx: 22 of 22)
+   make checks and make eco-checks: clock report, Gray-bus report, scan shift (21 chains),
+   four-state reset, equivalence: pass
+
+The new run passes in the bench and in gatesim on the synthesized and final netlists of both
+configurations. The layout figures equal those of r13c: setup +0.133 ns at ss, hold +0.096 ns
+at ff, 222.7 mW, the ECO's 22 cells added and 47 nets rerouted. Coverage reads the same as in
+r13c (lines 2,078 of 2,092, branches 880 of 898 on the patched RTL), and mutants 29 of 30 and 18
+of 20 with the same survivors, so the new run caught no mutant that the others missed. The
+bench's runs took 36.8 s of simulation in the ECO's configuration (figure ``rtl_simulation_s``)
+against the 40 s that ``design.json`` gives them, and 12 runs is the most that the sign-off
+allows. ``signoff/pending`` is empty. Memory in use peaked at 30.4 GB of 47, with the netlist
+runs of ``runs/latency.rst`` going on beside the run for its first hour.
+
 Run r13c
 --------
 
