@@ -397,3 +397,13 @@ run are in this folder.
      - 0 (router), DRC and LVS pass
      - same final DEFs as r12b, r13b and r13c
      - signoff-release-1.3.rst
+   * - CI on a clean clone (``.ci/run``, ``make -j3 test``, bench run ``test=bandtaps`` added), 39 min 24 s
+     - 32d8702
+     - sign-off subsets of both routed layouts
+     - +0.133 (release 1.2), +0.133 (ECO)
+     - 0
+     - +0.096 (ff, both)
+     - as r12b and r13b
+     - 0 (router)
+     - same final DEFs as r12b and r13b
+     - ci-time.rst

@@ -364,3 +364,11 @@ from run to run, and the aim of 30 minutes was met in neither run.
    * - ``eco-layout-checks``, end of the run
      - 31 min 33 s
      - 36 min 42 s
+
+CI on a clean clone of commit 32d8702, which adds the bench run ``test=bandtaps`` (one more run in
+the bench, in both sign-offs of the sources and in both internal-rule unit tests, about 1.3 s of
+simulation each), passed in 39 min 24 s (``make -j3 test: exit 0 after 2364 s``) with an empty
+HOME, nothing else running, the same two final DEFs and a memory peak of 34.7 GB. Synthesis to the
+routed database took 5 min 17 s and the routed repair 18 min 8 s, the longest so far, against
+14 min 29 s and 17 min 0 s in the two runs above. The new run accounts for seconds of the
+difference, and the routed repair, whose time varies from run to run, for the rest.
