@@ -545,8 +545,9 @@ registers read the units' outputs in the core cycle in which the read is perform
 cycle of the handshake, see Concurrent requests). Every band-select tap resets to zero, so the
 filter passes nothing until its taps are written. Firmware should load the set in
 ``model/band_taps.hex``, which keeps the band-select images of channels -97 to +97 at least
-43.4 dB down (channel plan in the specification). The testbench loads a Blackman-windowed sinc
-(``tests/cases/band_taps.hex``) instead, which keeps them only 8.6 dB down.
+43.4 dB down (channel plan in the specification). Every testbench run but ``test=bandtaps``
+loads a Blackman-windowed sinc (``tests/cases/band_taps.hex``) instead, which keeps them only
+8.6 dB down.
 
 Signed 16-bit fields read back with bits [31:16] zero.
 

@@ -93,8 +93,8 @@ images at odd multiples of 6.4 MHz at the second.
 
 The rejection of a channel is the ratio of the chain's gain at a wanted signal to its gain at the
 strongest image of that signal, taken at the worst point of the 25 kHz channel. The gains come
-from the integer taps as the model holds them: the 28 band-select taps that the testbench loads
-into BSEL_COEF (a Blackman-windowed sinc with a tap sum of 32,770) over 2^15, and the halfband
+from the integer taps as the model holds them: the 28 band-select taps that most testbench runs
+load into BSEL_COEF (a Blackman-windowed sinc with a tap sum of 32,770) over 2^15, and the halfband
 taps over 2^16. The RTL resets the band-select taps to zero, so the figures belong to this set.
 ``python3 model/tools/channel_plan.py`` prints the table below, and with ``--channels`` one line
 per channel. The response is symmetric, so channel -k has the rejection of channel +k. The unit
