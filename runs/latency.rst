@@ -498,7 +498,11 @@ passed in zero delay in 47 s with one alignment of 5 edges. The same run also pa
 delay (6 s) and with the routed delays at ss (300 s) and ff (243 s), where the timing checks
 after the first microsecond found 2,184 and 437 misses at synchronizer first stages and none
 elsewhere (``NETLIST_TEST=bandtaps NETLIST_SEEDS=1`` with the ECO's variables). The release 1.2
-netlist was not given the new run.
+netlist (MD5 ``dbe1e173...``) was given the new run too, with the bench of commit 69446ab
+(``make NETLIST_TEST=bandtaps NETLIST_SEEDS=1 bench-netlist bench-netlist-sdf-ss
+bench-netlist-sdf-ff bench-netlist-verilator``): it passed in unit delay (6 s), at ss (320 s) and
+ff (271 s) with the same timing-check counts as on the release 1.3 netlist, and in zero delay
+(43 s, after a Verilator build of 1,254 s).
 
 The cancel run was also given to the unit-delay and SDF simulations, which ``bench-netlist-all``
 does not do (``NETLIST_TEST=cancel NETLIST_SEEDS=6`` with the ECO's variables). With the routed
