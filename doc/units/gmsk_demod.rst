@@ -6,7 +6,8 @@ runs only when a sample is queued for it, so the unit has no frame timing of its
 goes through a pipelined CORDIC that gives its phase angle, then through a short pipeline that
 reads and writes the context: phase difference, removal of the carrier offset, smoothing,
 zero-crossing timing recovery and the slicer. One bit leaves per symbol and context. NRZI
-decoding is left to ``hdlc_rx``, so the polarity of the output bit carries no meaning.
+decoding is left to ``hdlc_rx``, so the polarity of the output bit matters only for the first bit
+after a context starts, which ``hdlc_rx`` compares with its starting level of 0.
 
 Ports
 -----
@@ -38,8 +39,9 @@ sample per 2,048-cycle frame and injection runs at the APB rate, so both sources
 Arithmetic
 ----------
 
-All values are integers. The angle unit is 1/65536 of a turn, and the symbol clock counts
-1/8000 of a symbol, so one sample at 50 kS/s advances it by exactly 8000 x 9600 / 50000 = 1536.
+All values are integers. Signs are those of the sign bit, so zero counts as positive. The angle unit
+is 1/65536 of a turn, and the symbol clock counts 1/8000 of a symbol, so one sample at 50 kS/s
+advances it by exactly 8000 x 9600 / 50000 = 1536.
 
 CORDIC (one iteration per stage). If I < 0 the vector is turned by half a turn: x = -I,
 y = -Q, z = 32768, otherwise x = I, y = Q, z = 0 (x and y are 19-bit). Then for n = 0 to 11:
@@ -87,6 +89,15 @@ others      -       0     reserved, ignored
 The reset value is 0x00100172. With the level at 16 the offset estimate ignores samples whose
 magnitude is below about 620, so noise between messages does not pull it away. The threshold
 should sit a few times above the channel noise level at the chosen FFT scaling.
+
+A context keeps its offset estimate from one frame to the next, and each slot of a channel may
+carry another transmitter with its own carrier error. With the reset setting, after a change of
+carrier offset of up to 500 Hz from the context's previous frame, a frame with the 24-bit AIS
+training sequence is decoded; larger changes can lose it. In the model study of
+``model/tools/offset_step.py`` (clean frames of 21 bytes, the first at an offset drawn from -500 to
++500 Hz, 200 trials per change, run recorded in ``runs/demod-offset-step.rst``) the second frame
+was decoded in 200 of 200 trials for changes up to 500 Hz, 198 at 750 Hz, 185 at 1,000 Hz and 179
+at 1,500 Hz.
 
 Pipeline and state
 ------------------

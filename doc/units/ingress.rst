@@ -79,13 +79,13 @@ can never be taken for a word count. A flush is a four-phase handshake on ``flus
 each lane clears its write pointer and then raises its acknowledge, and the search starts when
 the core has dropped ``flush`` and seen every acknowledge fall.
 
-Each reset must be held for at least 8 cycles of its own clock at the pin, and the clocks must
-run during it. A core reset must reach every lane (two synchronizer edges, one ``core_up`` edge
-and one registered clear) and the lane write pointers must be zero before the core's
-synchronizers restart, which takes up to 7 core cycles with the phase. A lane reset must reach
-the core and the core's read pointer must be back at zero before that lane's synchronizers
-restart, which also takes up to 7 cycles. The unit testbench applies every reset at exactly
-8 cycles at random points, including during searches and flushes.
+The ingress needs each reset held for 8 cycles of its own clock with the clocks running, which the
+minimum low times of the interface specification (section Resets) cover. A core reset must reach
+every lane (two synchronizer edges, one ``core_up`` edge and one registered clear) and the lane
+write pointers must be zero before the core's synchronizers restart, which takes up to 7 core
+cycles with the phase. A lane reset must reach the core and the core's read pointer must be back at
+zero before that lane's synchronizers restart, which also takes up to 7 cycles. The unit testbench
+applies every reset at exactly 8 cycles at random points, including during searches and flushes.
 
 Deskew
 ------
