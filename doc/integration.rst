@@ -8,11 +8,12 @@ needs to place, connect and time it. The ports themselves are specified in the i
 specification, and the README gives the measured results against every target.
 
 The figures come from ``make handoff-notes``, which writes them from the routed layout and the
-hand-off views into ``build/handoff/notes/figures.rst``. They are the figures of the release 1.1
-layout, which ``make layout`` builds from commit 095e0f1. Its final DEF has the SHA-256
-``25a800c3e510604fe4775299f5dbd311d98961bd3f0d9d310e407b8aceabea3f``, and the hand-off netlist
-holds 118,024 instances, of which 14 are SRAMs and 94 are antenna diodes. Check them against the
-views you receive.
+hand-off views into ``build/handoff/notes/figures.rst``. They are the figures of the release 1.3
+layout, the one that ``make handoff`` hands over, written from a build of commit a19b355 on a
+machine with an empty build folder (``runs/handoff-release-1.3.rst``). Its final DEF has the
+SHA-256 ``b35874bbc4f0948339ffcc7d83e6dc8529d462bf5de16dab56b6e18d589c912b``, and the hand-off
+netlist holds 119,504 instances, of which 14 are SRAMs and 124 are antenna diodes. Check them
+against the views you receive.
 
 Release 1.3
 -----------
@@ -240,49 +241,49 @@ midpoint of each register's early and late arrival, averaged over the registers.
      - ff_n40C_1v95
    * - ``core_clk``
      - 9.765625
-     - 17,487
-     - 4.263 / 5.463 / 4.727
-     - 2.398 / 3.104 / 2.667
-     - 1.614 / 2.060 / 1.792
+     - 17,488
+     - 3.252 / 4.153 / 3.679
+     - 1.858 / 2.379 / 2.101
+     - 1.270 / 1.609 / 1.426
    * - ``lane_clk0``
      - 9.765625
      - 451
-     - 2.038 / 2.376 / 2.206
-     - 1.098 / 1.288 / 1.195
-     - 0.718 / 0.848 / 0.781
+     - 1.972 / 2.366 / 2.145
+     - 1.067 / 1.289 / 1.167
+     - 0.705 / 0.854 / 0.774
    * - ``lane_clk1``
      - 9.765625
      - 451
-     - 2.058 / 2.433 / 2.235
-     - 1.114 / 1.315 / 1.207
-     - 0.726 / 0.856 / 0.785
+     - 1.884 / 2.240 / 2.047
+     - 1.010 / 1.202 / 1.102
+     - 0.653 / 0.778 / 0.716
    * - ``lane_clk2``
      - 9.765625
      - 451
-     - 1.853 / 2.436 / 2.040
-     - 1.003 / 1.315 / 1.110
-     - 0.653 / 0.845 / 0.723
+     - 1.438 / 1.821 / 1.650
+     - 0.797 / 0.993 / 0.903
+     - 0.537 / 0.653 / 0.596
    * - ``lane_clk3``
      - 9.765625
      - 451
-     - 2.454 / 3.189 / 2.691
-     - 1.348 / 1.747 / 1.480
-     - 0.901 / 1.154 / 0.985
+     - 2.370 / 2.790 / 2.571
+     - 1.293 / 1.507 / 1.400
+     - 0.843 / 1.000 / 0.917
    * - ``apb_clk``
      - 20.0
      - 88
-     - 1.924 / 2.140 / 2.033
-     - 1.081 / 1.204 / 1.143
-     - 0.706 / 0.788 / 0.748
+     - 1.521 / 1.718 / 1.610
+     - 0.880 / 0.991 / 0.932
+     - 0.591 / 0.661 / 0.625
 
 The lane clocks and ``apb_clk`` are asynchronous to ``core_clk`` and to each other, and every
 crossing between them is inside the block. The chip needs no timing relation between them.
 
 ``core_clk`` and ``apb_clk`` also clock chip logic (the host DMA on the stream and the control
 fabric on APB). Balance the chip's trees so that each of these pins is reached earlier than the
-chip's own sinks by the block's mean insertion delay, at the slow corner 4.727 ns for
-``core_clk`` and 2.033 ns for ``apb_clk``. A chip tree that ends at the ``core_clk`` pin with zero
-skew would leave the stream about 4.7 ns late.
+chip's own sinks by the block's mean insertion delay: for ``core_clk`` 3.679 ns at ss, 2.101 ns
+at tt and 1.426 ns at ff, and for ``apb_clk`` 1.610, 0.932 and 0.625 ns. A chip tree that ends at
+the ``core_clk`` pin with zero skew would leave the stream about 3.7 ns late at ss.
 
 In scan shift every clock runs at 25 MHz. There are 21 chains (16 on ``core_clk``, one on each
 lane clock and one on ``apb_clk``), in the order ``scan_in[k]`` to ``scan_out[k]``.
@@ -358,81 +359,81 @@ budgets above (functional mode, in ns):
      - ff_n40C_1v95
    * - Lane data and flag
      - setup / hold
-     - 4.97 / 0.41
-     - 2.54 / 0.29
-     - 1.60 / 0.23
+     - 3.09 / 0.14
+     - 1.62 / 0.12
+     - 1.03 / 0.11
    * -
      - slack setup / hold
-     - 0.57 / 0.60
-     - 2.97 / 0.69
-     - 3.89 / 0.73
+     - 2.01 / 0.70
+     - 3.69 / 0.74
+     - 4.35 / 0.78
    * - Stream outputs
      - clock to output, earliest to latest
-     - 6.22 to 6.83
-     - 3.47 to 3.78
-     - 2.29 to 2.48
+     - 4.95 to 5.64
+     - 2.76 to 3.12
+     - 1.83 to 2.04
    * -
      - slack setup / hold
-     - 1.88 / 1.52
-     - 3.14 / 0.81
-     - 3.66 / 0.49
+     - 2.07 / 1.27
+     - 3.24 / 0.63
+     - 3.73 / 0.37
    * - ``m_axis_tready``
      - setup / hold
-     - -0.72 / 3.24
-     - -0.63 / 1.93
-     - -0.50 / 1.33
+     - 0.56 / 2.44
+     - 0.05 / 1.46
+     - -0.10 / 1.02
    * -
      - slack setup / hold
-     - 0.36 / 1.12
-     - 2.42 / 0.52
-     - 3.20 / 0.30
+     - 0.18 / 0.89
+     - 2.33 / 0.42
+     - 3.19 / 0.24
    * - APB inputs
      - setup / hold
-     - 5.35 / 1.08
-     - 2.67 / 0.65
-     - 1.61 / 0.45
+     - 5.05 / 0.32
+     - 2.56 / 0.26
+     - 1.55 / 0.21
    * -
      - slack setup / hold
-     - 2.75 / 1.02
-     - 6.44 / 0.53
-     - 7.95 / 0.30
+     - 3.70 / 1.05
+     - 6.88 / 0.54
+     - 8.22 / 0.31
    * - APB outputs
      - clock to output, earliest to latest
-     - 4.58 to 6.37
-     - 2.54 to 3.38
-     - 1.63 to 2.11
+     - 3.81 to 5.41
+     - 2.12 to 2.88
+     - 1.37 to 1.82
    * -
      - slack setup / hold
-     - 4.58 / 2.48
-     - 6.89 / 1.33
-     - 7.85 / 0.82
+     - 4.83 / 2.47
+     - 7.02 / 1.30
+     - 7.92 / 0.80
    * - ``scan_in[k]``
      - setup / hold
-     - 1.00 / 3.59
-     - 0.44 / 2.09
-     - 0.21 / 1.43
+     - 1.73 / 2.64
+     - 0.83 / 1.57
+     - 0.46 / 1.09
    * -
      - slack setup / hold
-     - 2.08 / 0.58
-     - 3.33 / 0.25
-     - 3.78 / 0.15
+     - 2.43 / 0.70
+     - 3.52 / 0.30
+     - 3.90 / 0.15
    * - ``scan_out[k]``
      - clock to output, earliest to latest
-     - 2.57 to 6.45
-     - 1.35 to 3.55
-     - 0.88 to 2.35
+     - 2.31 to 5.64
+     - 1.22 to 3.07
+     - 0.79 to 2.06
    * -
      - slack setup / hold
-     - 2.46 / 0.86
-     - 3.47 / 0.42
-     - 3.86 / 0.25
+     - 2.11 / 0.88
+     - 3.31 / 0.42
+     - 3.73 / 0.25
 
 For example, at the slow corner the stream must be valid 9.766 - 4.9 - 0.3 = 4.566 ns after the
-mean ``core_clk`` arrival of 4.727 ns, that is 9.293 ns after the edge at the pin. The slow view
-gives 6.83 ns at the smallest load, and the timed netlist, with the 15 fF load of the
-constraints, leaves 1.88 ns. On a lane, data valid 4.0 ns after the edge plus the 4.973 ns setup
-at the pin makes 8.973 ns, which leaves 0.493 ns of the period after the 0.3 ns uncertainty for
-skew between the lane's clock and data wires on the chip. Hold at the lanes needs 0.41 ns
+mean ``core_clk`` arrival of 3.679 ns, that is 8.245 ns after the edge at the pin. The slow view
+gives 5.64 ns at the smallest load, and the timed netlist, with the 15 fF load of the
+constraints, leaves 2.07 ns. On a lane, data valid 4.0 ns after the edge plus the 3.088 ns setup
+at the pin makes 7.088 ns, which leaves 2.378 ns of the period after the 0.3 ns uncertainty for
+skew between the lane's clock and data wires on the chip. Hold at the lanes needs 0.14 ns
 against the 1.0 ns at which the data may change.
 
 Power
@@ -562,17 +563,17 @@ since they belong to the routed block.
    * - Clock
      - Reference register clock pin
    * - ``core_clk``
-     - ``u_hb2.u_rail_i.out_sample[12]$_DFF_P_/CLK``
+     - ``u_pfb.u_mac.digit[2][0][1]$_DFF_P_/CLK``
    * - ``lane_clk0``
-     - ``u_ingress.g_lane[0].u_fifo.g_word[19].word_data[6]$_DFF_P_/CLK``
+     - ``u_ingress.g_lane[0].u_fifo.g_word[14].word_data[6]$_DFF_P_/CLK``
    * - ``lane_clk1``
-     - ``u_ingress.g_lane[1].u_fifo.g_word[13].word_data[3]$_DFF_P_/CLK``
+     - ``u_ingress.g_lane[1].u_fifo.g_word[4].word_data[11]$_DFF_P_/CLK``
    * - ``lane_clk2``
-     - ``u_ingress.g_lane[2].u_fifo.g_word[23].word_data[7]$_DFF_P_/CLK``
+     - ``u_ingress.g_lane[2].u_fifo.g_word[21].word_data[4]$_DFF_P_/CLK``
    * - ``lane_clk3``
-     - ``u_ingress.g_lane[3].u_fifo.g_word[18].word_data[7]$_DFF_P_/CLK``
+     - ``u_ingress.g_lane[3].u_fifo.g_word[31].word_data[3]$_DFF_P_/CLK``
    * - ``apb_clk``
-     - ``u_apb_slave.prdata[15]$_DFFE_PP_/CLK``
+     - ``u_apb_slave.req_wdata[24]$_DFFE_PP_/CLK``
 
 The register names change with every layout. Read them from the copies you receive.
 
@@ -628,33 +629,33 @@ matches nothing as a warning and reads on. On this layout every copy reads clean
      - Unconstrained endpoints
    * - func
      - ss_100C_1v60
-     - 0.101
-     - 0.362
+     - 0.133
+     - 0.492
      - 6
    * - func
      - tt_025C_1v80
-     - 2.181
-     - 0.097
+     - 2.315
+     - 0.208
      - 6
    * - func
      - ff_n40C_1v95
-     - 2.889
-     - 0.039
+     - 3.035
+     - 0.096
      - 6
    * - shift
      - ss_100C_1v60
-     - 0.686
-     - 0.362
+     - 0.718
+     - 0.492
      - 0
    * - shift
      - tt_025C_1v80
-     - 2.910
-     - 0.097
+     - 2.928
+     - 0.208
      - 0
    * - shift
      - ff_n40C_1v95
-     - 3.857
-     - 0.039
+     - 3.866
+     - 0.096
      - 0
 
 The six unconstrained endpoints of the functional mode are the D pins of the reset
@@ -684,7 +685,7 @@ them is dont_touch, so no repair can load the pin beyond its 27.56 fF limit.
 What is not closed
 ------------------
 
-Release 1.3 is signed off on the ECO's layout (``runs/signoff-release-1.3.rst``, run r13b),
+Release 1.3 is signed off on the ECO's layout (``runs/signoff-release-1.3.rst``, run r13d),
 with +0.133 ns of setup at ss in the functional mode and +0.096 ns of hold at ff. Release 1.2
 stays buildable beside it, and ``make handoff`` writes its views when ``HANDOFF_RESULTS`` and
 ``HANDOFF_STAMP`` name its layout, as ``flow/handoff.mk`` describes.
@@ -693,6 +694,3 @@ For the hand-off, this remains open:
 
 - There is no timing view of the scan shift mode yet. The shift SDC copy is read and timed on the
   netlist only.
-- The figures of the sections below Release 1.3 (pin centres, clock arrivals, port budgets,
-  instance counts) were written from the release 1.1 layout and were not written again for this
-  release. The ECO moved no pin, and the clock report gives the tree's figures on this layout.
