@@ -407,3 +407,23 @@ run are in this folder.
      - 0 (router)
      - same final DEFs as r12b and r13b
      - ci-time.rst
+   * - h13: ``make handoff-notes`` from an empty build folder (both layouts rebuilt, hand-off views, figures of the integration notes)
+     - a19b355
+     - hand-off views, 52 min 7 s
+     - +0.133 (hand-off timing)
+     - 0
+     - +0.096 (ff, hand-off timing)
+     - as r13d
+     - not run
+     - same final DEFs as r12b and r13b
+     - handoff-release-1.3.rst
+   * - CI on a clean clone (``.ci/run``, ``make -j3 test``, new machine), 49 min 3 s
+     - a8c2d6f
+     - sign-off subsets of both routed layouts
+     - +0.133 (release 1.2), +0.133 (ECO)
+     - 0
+     - +0.096 (ff, both)
+     - as r12b and r13b
+     - 0 (router)
+     - same final DEFs as r12b and r13b
+     - ci-time.rst

@@ -372,3 +372,11 @@ HOME, nothing else running, the same two final DEFs and a memory peak of 34.7 GB
 routed database took 5 min 17 s and the routed repair 18 min 8 s, the longest so far, against
 14 min 29 s and 17 min 0 s in the two runs above. The new run accounts for seconds of the
 difference, and the routed repair, whose time varies from run to run, for the rest.
+
+CI on a clean clone of commit a8c2d6f (a new machine; the commits since 32d8702 change documents
+and records and add a model study that no target runs) passed in 49 min 3 s (``make -j3 test:
+exit 0 after 2943 s``) with an empty HOME, nothing else running and the same two final DEFs
+(``b09d3d58...``, ``b35874bb...``). Synthesis to the routed database took 7 min 15 s and the
+routed repair 22 min 28 s, against 5 min 17 s and 18 min 8 s on 32d8702; run h13 on the same
+machine shortly before took 22 min 39 s for the routed repair, so this machine is slower on the
+layout chain, and the repair's time still sets the total. Memory was not logged in this run.
